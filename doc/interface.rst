@@ -1,0 +1,356 @@
+Corona-SAG interface specification
+==================================
+
+This is what chip integration and a testbench see at the pins of
+``corona_sag``: ports, pin timing, the register map, and the outcome wherever
+two requests can meet on one address or resource. The block plan gives the
+function behind it. N is the parameter ``STABILIZERS``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - rxI_data, I = 0 to 7
+     - in
+     - 16
+     - rxI_fclk, both edges
+     - south
+     - inbound lane data
+   * - rxI_frame
+     - in
+     - 1
+     - rxI_fclk, both edges
+     - south
+     - high on a beat that carries a record
+   * - rxI_fclk
+     - in
+     - 1
+     - clock
+     - south
+     - inbound forwarded clock, 562.5 MHz
+   * - txJ_data, J = 0 and 1
+     - out
+     - 16
+     - txJ_fclk, both edges
+     - south
+     - outbound lane data, flit bits [15:0] on tx0 and [31:16] on tx1
+   * - txJ_frame
+     - out
+     - 1
+     - txJ_fclk, both edges
+     - south
+     - high on a beat that carries a flit
+   * - txJ_fclk
+     - out
+     - 1
+     - clock
+     - south
+     - outbound forwarded clock, core_clk divided by 2
+   * - xoff
+     - in
+     - 1
+     - asynchronous
+     - south
+     - decoder flow control, high to pause
+   * - reg_clk
+     - in
+     - 1
+     - clock
+     - north
+     - register port clock, 50 MHz
+   * - reg_rst_n
+     - in
+     - 1
+     - asynchronous
+     - north
+     - register port reset, active low
+   * - reg_req
+     - in
+     - 1
+     - reg_clk
+     - north
+     - access request
+   * - reg_we
+     - in
+     - 1
+     - reg_clk
+     - north
+     - 1 for a write
+   * - reg_addr
+     - in
+     - 12
+     - reg_clk
+     - north
+     - word address
+   * - reg_wdata
+     - in
+     - 32
+     - reg_clk
+     - north
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - reg_clk
+     - north
+     - access done
+   * - reg_rdata
+     - out
+     - 32
+     - reg_clk
+     - north
+     - read data, valid while reg_ack is high after a read
+   * - core_clk
+     - in
+     - 1
+     - clock
+     - north
+     - core clock, 1.125 GHz
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - north
+     - core reset, active low
+   * - rx_rst_n
+     - in
+     - 1
+     - asynchronous
+     - north
+     - lane reset, active low
+   * - test_mode
+     - in
+     - 1
+     - static
+     - north
+     - 1 selects core_clk for every flop
+   * - scan_en
+     - in
+     - 1
+     - core_clk
+     - north
+     - scan shift enable
+   * - scan_in
+     - in
+     - 16
+     - core_clk
+     - north
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 16
+     - core_clk
+     - north
+     - scan chain outputs
+
+Pin order on the south edge, west to east, is rx0 to rx7, tx0, tx1, xoff, and
+within a lane data[0] to data[7], frame, fclk, data[8] to data[15].
+
+Pin timing
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Rule
+   * - Inbound lanes
+     - Center-aligned DDR with an 889 ps unit interval. Data and frame are
+       valid at least 200 ps before and 200 ps after each rx_fclk edge at the
+       pins.
+   * - Outbound lanes
+     - Every data and frame bit is valid at least 330 ps before and after each
+       tx_fclk edge at the pins, into a 3 fF PHY pin over at most 30 um of
+       wire (8.2 fF in all).
+   * - Register port
+     - Inputs arrive and outputs are required at 50% of the reg_clk period.
+   * - xoff, resets
+     - Asynchronous. Each reset has a minimum length: core_rst_n 100 ns,
+       rx_rst_n 20 ns, reg_rst_n 60 ns.
+   * - Lane phase
+     - Enabled lanes may differ in phase by S core cycles, and xoff may be
+       high for X cycles while a round is being sent, with S + X at most
+       N/16 - 7 (57 at N = 1,024). Within that bound no record of an open
+       round is lost.
+
+Frames and flits
+----------------
+
+An inbound beat with frame high carries one record. A lane at full rate has
+frame high on every beat. The record fields are feedline [15:13], tone [12:9],
+tag [8:4], state [3:2], parity [1] and spare [0]. Parity is even, so bits 15 to
+1 XOR to 0.
+
+An outbound beat lasts one core cycle and carries half of one flit on each tx
+lane, with frame high on both. tx_fclk toggles in the middle of every beat.
+A round is sent as three header flits and N/16 payload flits in consecutive
+beats unless xoff pauses it; a pause falls between two flits and drives frame
+low. The flit formats are in the block plan, under Event packer.
+
+Latency: a round that closes by count sends its first flit at most 16 core
+cycles after its last record's edge at the rx pins, with xoff low.
+
+xoff: no flit starts from the fourth core_clk cycle after xoff rises at the pin
+until xoff falls. Sending resumes at most four core_clk cycles after xoff
+falls.
+
+Registers
+---------
+
+Addresses are word addresses. Every register is 32 bits; unused bits read 0
+and ignore writes. An address that is not listed reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - read
+     - 0xC05A0000 + N
+     - block identifier and N
+   * - 0x001
+     - CONTROL
+     - read, write
+     - 0x00000300
+     - [7:0] LANE_ENABLE, one bit a lane; [8] Z_ENABLE; [9] X_ENABLE
+   * - 0x002
+     - ROUND
+     - read, write
+     - 0
+     - [23:0] round count of round T; T is bits [4:0]
+   * - 0x003
+     - TIMERS
+     - read, write
+     - see contents
+     - [7:0] TIMEOUT, reset N/8 + N/16 + 8; [15:8] SKEW_TIMEOUT, reset
+       N/16 - 8; both in core cycles
+   * - 0x004
+     - STATUS
+     - read, write 1 to clear
+     - 0
+     - [0] MAP_REFUSED; [1] ROUND_REFUSED; [2] READ_ONLY_WRITE
+   * - 0x010
+     - PARITY_DROPS
+     - read, write clears
+     - 0
+     - [15:0] records dropped for a parity error
+   * - 0x011
+     - STRAY_DROPS
+     - read, write clears
+     - 0
+     - [15:0] records behind T or with a tone of N/64 or more
+   * - 0x012
+     - OVERRUN_DROPS
+     - read, write clears
+     - 0
+     - [15:0] records 2 to 16 rounds ahead of T
+   * - 0x013
+     - LATE_DROPS
+     - read, write clears
+     - 0
+     - [15:0] records of round T or T+1 while it was not accepting
+   * - 0x014
+     - DUPLICATE_DROPS
+     - read, write clears
+     - 0
+     - [15:0] records of a tone already received in the slot
+   * - 0x200 to 0x3FF
+     - MAP
+     - read, write
+     - undefined
+     - lane addr[8:6], SRAM word addr[5:0], data [27:0]
+   * - 0x800 to 0xFFF
+     - HISTORY
+     - read
+     - undefined
+     - SRAM addr[10], SRAM word addr[9:2], 32-bit part addr[1:0]; flit k of
+       the latest round with tag t is at 0x800 + 64 t + k
+
+The drop counters count all lanes together and stop at 0xFFFF. Records from a
+disabled lane are dropped without being counted.
+
+Access rules
+------------
+
+A MAP access is performed only while the lane that it addresses is disabled
+in CONTROL. Otherwise a write is ignored, a read returns 0, and
+STATUS.MAP_REFUSED is set. A write to ROUND is performed only while every
+lane is disabled and no round is closed or being sent. Otherwise it is
+ignored and STATUS.ROUND_REFUSED is set. A write to ID or HISTORY is ignored
+and sets STATUS.READ_ONLY_WRITE.
+
+An access takes at most 8 reg_clk cycles from reg_req rising to reg_ack
+rising while the core is out of reset, plus the wait for a history read.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two lanes write one stabilizer and slot in one cycle (two tones mapped
+       to one stabilizer)
+     - The entry is the bitwise OR of both codes. 01 with 10 reads as 11,
+       outcome 1.
+   * - Two lanes write one stabilizer and slot in different cycles
+     - The later write replaces the earlier one.
+   * - A MAP access while the lane is enabled
+     - Refused as above.
+   * - A lane is disabled while its records are in the lookup pipeline
+     - Records that passed the window check before the write complete;
+       later ones are dropped.
+   * - A HISTORY read while the packer writes the same SRAM
+     - The read waits for a cycle without a write. If the packer writes the
+       addressed word in the same period, the read returns either the old or
+       the new word; the order is free.
+   * - A write to a drop counter in the cycle of an increment
+     - The counter clears; the increment is lost.
+   * - A STATUS write 1 to clear in the cycle that sets the same bit
+     - The bit stays set.
+   * - A CONTROL write in the cycle that a slot opens
+     - The new lane enables apply to that slot.
+   * - An access during core_rst_n
+     - reg_ack does not rise while core_rst_n is low or within its
+       synchronizer's release. The access is performed after release, on the
+       reset state. An access whose acknowledge the core had raised before
+       the reset may complete with read data 0.
+   * - An access during reg_rst_n
+     - The access is abandoned and reg_ack falls. A write that reached the
+       core side before the reset may take effect; the order is free.
+   * - An access during rx_rst_n
+     - Not affected.
+   * - A record while its lane FIFO is in reset
+     - Dropped without a count.
+
+Reset values at the pins
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - During core_rst_n and after release until a round is sent
+   * - txJ_data, txJ_frame
+     - 0
+   * - txJ_fclk
+     - 0 during reset, toggling from the first falling core_clk edge after
+       release
+   * - reg_ack, reg_rdata
+     - 0 during reg_rst_n
+   * - scan_out
+     - 0 in functional mode before scan insertion

@@ -1,0 +1,755 @@
+Corona-SAG block plan
+=====================
+
+Corona-SAG is the syndrome readout aggregator for one quadrant of the
+stabilizer array of the surface-code control chip. It receives measurement
+records from the readout chip on eight inbound DDR lanes, maps each record to
+its stabilizer, assembles complete rounds, and sends detection events and
+leakage flags to the decoder on two outbound DDR lanes. A register port gives
+software access to control, status, the lane maps and the history of the last
+32 rounds. The block is one flat ASAP7 level named ``corona_sag`` with ten
+SRAMs, clocked at 1.125 GHz. The chip carries four copies.
+
+This document is the specification. The ports, registers and every rule seen
+at the pins are given in the Corona-SAG interface specification, which is part
+of it. Where the two overlap, both say the same.
+
+Size
+----
+
+The size parameter is ``STABILIZERS`` (N), a multiple of 64 from 768 to 1,024.
+It is set once from the first synthesis and is fixed at RTL freeze. The value
+chosen and the cell counts that decided it are recorded in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - At N
+     - At N = 1,024
+   * - Feedlines (8 a lane)
+     - 64
+     - 64
+   * - Tones a feedline
+     - N/64
+     - 16
+   * - Stabilizers a lane
+     - N/8
+     - 128
+   * - Round arrival at full rate
+     - N/8 cycles
+     - 128
+   * - Round departure, 3 header and N/16 payload flits
+     - 3 + N/16 cycles
+     - 67
+   * - Assembly buffer flops, 2 rounds x N x 2 bits
+     - 4N
+     - 4,096
+   * - Previous-outcome flops
+     - N
+     - 1,024
+   * - Received-tone map flops, 8 lanes x 2 slots x N/8
+     - 2N
+     - 2,048
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Drives
+   * - core_clk
+     - port core_clk, chip PLL
+     - 888.9 ps
+     - all core logic, the ten SRAMs, the tx beat flops and tx dividers
+   * - rx0_fclk to rx7_fclk
+     - port rxI_fclk, forwarded by the readout chip
+     - 1,777.8 ps
+     - lane I capture, DDR demux and FIFO write side
+   * - tx0_fclk, tx1_fclk
+     - core_clk divided by 2, generated on the output ports
+     - 1,777.8 ps
+     - the decoder's forwarded clocks
+   * - reg_clk
+     - port reg_clk
+     - 20 ns
+     - the requester side of the register port
+
+The rx clocks share the core's reference but have unknown, drifting phase, so
+they are asynchronous to core_clk and to each other. Their frequency is exactly
+half of core_clk's, so each lane FIFO sees equal write and read rates. reg_clk
+is asynchronous. The tx beat flops launch on the rising edge of core_clk and
+each tx divider toggles on the falling edge, so every tx_fclk edge lies in the
+middle of a beat. Both dividers leave reset on the same core_clk edge, so the
+two tx lanes are in phase.
+
+Modes
+-----
+
+The modes are ``func`` and ``shift``. In shift mode test_mode and scan_en are
+1, and every flop, including lane capture, the reg_clk flops and the tx
+dividers, is clocked from the core_clk pin at 10 ns. A clock mux in each lane
+and one in the register port select core_clk when test_mode is 1. The muxes
+stand behind the ``clock_mux`` wrapper. In functional operation test_mode and
+scan_en are 0. Sixteen scan chains of at most 800 flops each run from
+scan_in[i] to scan_out[i]. They are stitched by location after the first
+global placement. The RTL ties scan_out low.
+
+Resets
+------
+
+There are three resets, all active low. Each may be asserted at any time
+without regard to any clock, and each is released into every domain that it
+reaches through a synchronizer of that domain. Registers of core_clk, reg_clk
+and the rx domains use synchronous reset from the synchronizer outputs,
+because ASAP7 scan flops have no asynchronous reset. The synchronizer flops
+themselves are cleared asynchronously and stand behind the ``reset_sync``
+wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - core_rst_n
+     - core_clk logic, the tx lanes, both sides of every lane FIFO, and the
+       core side of the register port
+     - 100 ns
+   * - rx_rst_n
+     - lane capture, demux and both sides of every lane FIFO
+     - 20 ns
+   * - reg_rst_n
+     - the reg_clk side of the register port
+     - 60 ns
+
+The minimum lengths cover the slowest clock that each reset must reach. For
+rx_rst_n, the write side needs its synchronizer and the four-stage pointer
+hold (5 rx_fclk cycles, 8.9 ns) and the read side must see the write side's
+flag low (3 core_clk cycles, 2.7 ns). For core_rst_n, the register port must
+see the core side's acknowledge withdrawn, which takes 3 reg_clk cycles (60
+ns), and the FIFO handshake above. For reg_rst_n, the reg_clk synchronizer
+takes 2 cycles. Each length is rounded up to leave one slow cycle of margin.
+
+What each reset does alone:
+
+- core_rst_n alone stops the packer at once. The tx lanes drive frame and data
+  low and hold tx_fclk low from the third core_clk cycle after assertion
+  until release. The round window returns to T = 0 with both slots empty, the
+  counters and the previous-outcome register clear, and CONTROL and TIMERS
+  take their reset values. Both sides of every lane FIFO reset, so records
+  arriving during the reset are lost. The register port does not acknowledge
+  an access while core_rst_n is low; an access pending at release is then
+  performed on the reset state. SRAM contents are kept.
+- rx_rst_n alone resets the lane capture, demux and both sides of every lane
+  FIFO. The core logic keeps running. Records in the FIFOs are discarded;
+  records already read from a FIFO complete normally. Rounds that lose records
+  close by timer with the affected feedlines flagged.
+- reg_rst_n alone resets the reg_clk side of the register port. reg_ack falls
+  within 2 reg_clk cycles. A write whose request had already reached the core
+  side may take effect. The core keeps running.
+
+Each lane FIFO is reset as a unit by either core_rst_n or rx_rst_n, as
+described under Lane FIFO.
+
+Inbound lanes
+-------------
+
+Record format
+~~~~~~~~~~~~~
+
+A beat with frame high carries one 16-bit record. A lane carries one record a
+core cycle at full rate, two for each rx_fclk period. The beat captured on the
+rising edge of rx_fclk precedes the beat captured on the following falling
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [15:13]
+     - feedline
+     - feedline within the lane; global feedline is 8 x lane + feedline
+   * - [12:9]
+     - tone
+     - tone on the feedline, 0 to N/64 - 1
+   * - [8:4]
+     - tag
+     - round tag, the round number modulo 32
+   * - [3:2]
+     - state
+     - 0 and 1 are outcomes, 2 is leaked, 3 is invalid
+   * - [1]
+     - parity
+     - even parity, so bits 15 to 1 XOR to 0
+   * - [0]
+     - spare
+     - ignored
+
+Capture and demux
+~~~~~~~~~~~~~~~~~
+
+Each lane captures its 16 data bits and frame in 17 rising-edge flops and 17
+falling-edge flops placed beside the pins, clocked from the first buffer after
+the lane's clock mux. On each rising edge the demux register takes the
+previous rising beat and the falling beat that followed it as one 34-bit
+word, {rise frame, rise data, fall frame, fall data}. Every word is written to
+the lane FIFO, whether or not a frame bit is set.
+
+Lane FIFO
+~~~~~~~~~
+
+Each lane FIFO holds 8 words of 34 bits. Write and read pointers are 4-bit
+Gray codes, each crossing through a two-flop synchronizer. The read side takes
+one word every two core_clk cycles at most and presents its rising beat in the
+first cycle and its falling beat in the second, as one record a cycle with a
+valid bit equal to the beat's frame bit. Because the rates are equal, a FIFO
+never fills in operation; a write to a full FIFO is not performed.
+
+The FIFO is reset as a unit by either reset:
+
+- The write side's reset synchronizer is cleared asynchronously by core_rst_n
+  or rx_rst_n. Its output is the write side's ready flag, so the flag falls at
+  once, even with rx_fclk stopped. The write pointer is held at zero by a
+  synchronous reset taken from that flag through four more rx domain flops,
+  so the pointer never changes during the first three rx_fclk cycles after
+  the flag falls.
+- The read side sees core_rst_n through the core reset synchronizer and
+  rx_rst_n through a plain two-flop synchronizer, both edges synchronous to
+  core_clk, because the core logic behind the FIFO keeps running during
+  rx_rst_n and must never see a partly cleared record.
+- The read side also holds its pointer at zero and presents no record while
+  the write side's ready flag, synchronized into core_clk, is low. The write
+  side holds its pointer at zero and writes nothing while the read side's
+  ready flag, synchronized into the rx domain, is low.
+
+A lane whose rx_fclk has stopped therefore stays empty after either reset,
+and no stale word is read. After release both pointers start at zero, the
+write side starts with the first word demuxed after it has seen the read
+side's flag, and the read side reads only words written after the reset.
+
+Map lookup and the window check
+-------------------------------
+
+Each lane has one 64x28 map SRAM behind the ``map_sram`` wrapper. A word
+holds two 14-bit entries, the even tone in bits [13:0] and the odd tone in
+[27:14]. The SRAM address is {feedline, tone[3:1]}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry bits
+     - Field
+   * - [9:0]
+     - stabilizer index
+   * - [10]
+     - type, 0 for Z and 1 for X
+   * - [11]
+     - enable
+   * - [13:12]
+     - reserved, ignored
+
+Two rounds are open at once, T and T+1 (modulo 32), held in assembly slots
+T[0] and (T+1)[0]. The window check sorts each record by the first row of the
+table below that applies, in this order. The tag distance is
+d = (tag - T) mod 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Counted
+     - Written
+     - Other effect
+   * - lane disabled now, or disabled in the slot that the tag names (d = 0
+       or 1)
+     - no
+     - no
+     - none
+   * - parity error
+     - no
+     - no
+     - PARITY counter; its feedline stays short
+   * - tone N/64 or more, or d from 17 to 31 (behind T)
+     - no
+     - no
+     - STRAY counter
+   * - d from 2 to 16 (ahead)
+     - no
+     - no
+     - OVERRUN counter; may start the timers (far tags)
+   * - d = 0 or 1 and that round closed, being sent or not accepting
+     - no
+     - no
+     - LATE counter
+   * - tone already received in this slot
+     - no
+     - no
+     - DUPLICATE counter
+   * - state 3
+     - yes
+     - no
+     - sets the feedline's error bit
+   * - map entry disabled, index N or more, or its type disabled
+     - yes
+     - no
+     - none
+   * - any other record of an open round
+     - yes
+     - yes
+     - none
+
+Each lane keeps a received-tone map of N/8 bits for each slot, indexed by
+{feedline, tone}. A counted record sets its bit, so a tone counts once in a
+round. Type enables are CONTROL bits Z_ENABLE and X_ENABLE.
+
+Slot codes
+~~~~~~~~~~
+
+A written record stores a 2-bit code: 01 for outcome 0, 11 for outcome 1 and
+10 for leaked. 00 means empty.
+
+Far tags
+~~~~~~~~
+
+A record of good parity with d from 2 to 16 is a far record. A lane believes a
+far tag once four successive records of that lane, with nothing between them
+but records with frame low, have carried the same far tag. A believed far tag
+starts the timers of T and T+1 where they have not started, and becomes the
+newest tag if no newest tag is held or it is further ahead of T than the one
+held. A single corrupted tag therefore costs only its own record.
+
+Round window
+------------
+
+Each slot is in one of these states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - open
+     - accepting records of its round
+   * - closed
+     - round T only, waiting for the packer
+   * - sending
+     - round T only, being read by the packer
+   * - free
+     - the round has left; the slot opens at once for the round two ahead
+
+Each slot has, for each of the 64 feedlines, a counter from 0 to N/64 and an
+error bit, a lane enable copy, a started flag and an age counter of 8 bits that
+counts core cycles from the slot's first counted record and stops at 255.
+
+Closing
+~~~~~~~
+
+Only round T closes, and rounds leave in order. Round T closes when one of the
+following holds:
+
+- its slot has started and every feedline counter of every lane enabled in the
+  slot has reached N/64 (close by count);
+- its slot has started and its age has reached TIMEOUT;
+- the slot of T+1 has started and its age has reached SKEW_TIMEOUT.
+
+TIMEOUT covers a round that simply stops, and SKEW_TIMEOUT, which runs from the
+first record of T+1, covers lane skew only, so that one missing or short round
+does not damage the next ones. A lane is enabled in a slot when it was enabled
+when the slot opened and is still enabled.
+
+Closing latches the 64-bit missing-feedline mask. Bit f is set when feedline f
+is short (counter below N/64), when its error bit is set, or when its lane is
+not enabled in the slot. The mask is taken after every record that the window
+check accepted for the round has been counted, and the packer reads the round
+only after every such record has been written.
+
+Leaving and advancing
+~~~~~~~~~~~~~~~~~~~~~
+
+A round has left when the packer has read and cleared the last row of its
+slot. Its slot counters, error bits, started flag, age and the received-tone
+maps of every lane for that slot clear in the same cycle, and the lane enable
+copy takes the current lane enables. Then:
+
+- If a newest tag is held, it is 2 to 16 ahead of the T that has just left,
+  and the slot of T+1 has counted no record, T jumps to the newest tag. The
+  24-bit round count advances by the same distance, so the header shows the
+  gap. Both slots are cleared as above and open for the new T and T+1.
+- Otherwise T advances by one and the round count by one. The freed slot
+  opens for the new T+1.
+
+After either step the newest tag is dropped unless it is still 2 to 16 ahead
+of the new T. The jump waits for an empty T+1 slot, so a slot holding data is
+never sent under another round's number: when T+1 holds records it is closed
+and sent as usual, and the jump is considered again when it has left.
+
+T and the round count start at 0 after core reset. Software may write the
+round count (register ROUND) while every lane is disabled and no round is
+closed or being sent. T then equals its low five bits and both slots clear.
+
+Lane enable and disable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane enables are CONTROL bits. A disable applies from the window check of the
+cycle after the write, in both slots, so a disabled lane's feedlines drop out
+of the completion test and are flagged in the mask. An enable applies from the
+next slot that opens after the write. A lane's map SRAM can be read and
+written through the register port only while the lane is disabled.
+
+Bounds
+~~~~~~
+
+Records of T+2 are accepted only after T has left. With a round at full rate
+taking N/8 cycles, round T's last record at the latest lane comes S cycles
+after the same point of the earliest lane, and T leaves about 3 + N/16 + 10
+cycles after that record reaches the pins. The earliest lane's first record
+of T+2 reaches the window check about 7 cycles after its pins, N/8 cycles
+after the start of T on that lane. No record is lost while
+
+    S + X <= N/16 - 7 core cycles (57 at N = 1,024),
+
+where S is the largest phase difference between enabled lanes and X is the
+time during which xoff is high while a round is being sent. The lanes may
+therefore differ by up to N/16 - 7 cycles with xoff low, and xoff can be held
+that long with aligned lanes. The two share one margin.
+
+The default timer values follow from the same figures. TIMEOUT resets to
+N/8 + N/16 + 8 cycles (200 at N = 1,024), the arrival time of a round plus the
+largest skew and margin. SKEW_TIMEOUT resets to N/16 - 8 (56), which is at
+least the skew bound less one and lets a short round close and leave before
+the round two ahead arrives.
+
+Stabilizer array
+----------------
+
+The array is a grid of 32 columns and N/32 rows. Stabilizer s lies at row
+s[9:5] and column s[4:0]. Each stabilizer cell holds two 2-bit slot entries
+and one previous-outcome bit. The eight lookup results are registered at the
+array's edge and decoded there into row and column selects. An entry takes the
+bitwise OR of the codes of every lane that writes it in one cycle. A later
+write replaces an earlier one. Both happen only with a map that sends two
+tones to one stabilizer; the OR is never empty (01 with 10 gives 11, outcome
+1).
+
+The packer reads one row of 32 stabilizers of a slot every two cycles and
+clears what it has read. For each stabilizer of the row it receives the event
+bit and the leakage flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry code
+     - Event
+     - Leakage flag
+     - Previous outcome after the read
+   * - 00 empty
+     - 0
+     - 0
+     - unchanged
+   * - 01 outcome 0
+     - previous XOR 0
+     - 0
+     - 0
+   * - 11 outcome 1
+     - previous XOR 1
+     - 0
+     - 1
+   * - 10 leaked
+     - 0
+     - 1
+     - unchanged
+
+The previous-outcome register clears at core reset and is not changed by a
+round write or a jump.
+
+Event packer
+------------
+
+When round T is closed the packer sends it: three header flits, then N/16
+payload flits, one 32-bit flit a core cycle. It starts the next closed round
+in the cycle after the last payload flit, so rounds may follow each other
+without a gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Bits [31:16]
+     - Bits [15:0]
+   * - header 0
+     - sync marker 0xA5 in [31:24], round count [23:16]
+     - round count [15:0]
+   * - header 1
+     - mask [31:16]
+     - mask [15:0]
+   * - header 2
+     - mask [63:48]
+     - mask [47:32]
+   * - payload k, 0 to N/16 - 1
+     - leakage flags of stabilizers 16k to 16k + 15
+     - events of stabilizers 16k to 16k + 15
+
+Bit i of a half belongs to stabilizer 16k + i. The round count's low five bits
+equal the round's tag. Flit bits [15:0] go to tx0 and [31:16] to tx1.
+
+xoff is synchronized by two core_clk flops. While the synchronized value is
+high the packer starts no flit, so it stops at a flit boundary. A flit is
+never split, and no flit is sent from the fourth core_clk cycle after xoff
+rises at the pin until it falls.
+
+History
+-------
+
+Each payload is also written to history, two 256x128 SRAMs behind the
+``history_sram`` wrapper holding the last 32 rounds. Payload flit k of a round
+with tag t goes to SRAM t[4], word {t[3:0], k[5:2]}, bits 32 x k[1:0] + 31 to
+32 x k[1:0]. The four flits of a word are written together. Register address
+0x800 + {t, k} returns that flit. Words never written return undefined data.
+
+Outbound lanes
+--------------
+
+Each tx lane has 16 data flops and one frame flop that launch on the rising
+edge of core_clk, and a divider flop that toggles on the falling edge and
+drives txJ_fclk. A beat lasts one core cycle and carries the lane's half of
+one flit, with frame high. A beat with no flit has frame and data low. The
+divider is held at 0 in core reset and starts toggling on the first falling
+edge after release, in both lanes at once.
+
+Register port
+-------------
+
+The requester holds reg_addr, reg_we and reg_wdata with reg_req high until
+reg_ack rises, then lowers reg_req, and reg_ack falls. The reg_clk side takes
+the access into hold registers and raises its internal request level, which
+crosses into core_clk through a two-flop synchronizer. The core side performs
+the access when it sees the request, not while in reset, and raises its
+acknowledge level, which crosses back. The reg_clk side then drives reg_rdata,
+raises reg_ack and withdraws its internal request at once, and holds reg_ack
+until reg_req falls and the core's acknowledge has fallen. An access is
+therefore performed once, even when a core reset cuts the handshake. The
+address, write flag and data cross as qualified data held stable by the
+handshake. Registers and access rules are in the interface specification.
+
+Latency
+-------
+
+The worst-case latency of a round's last record, in core cycles from its edge
+at the rx pins to the round's first flit at the tx pins, is planned as
+follows. The requirement is 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Total
+   * - capture and demux into the FIFO word
+     - 2
+     - 2
+   * - write pointer through the synchronizer, phase unknown
+     - 3
+     - 5
+   * - FIFO read register, second record of a word one cycle later
+     - 1
+     - 6
+   * - window check, count pulse registered, SRAM address taken
+     - 1
+     - 7
+   * - SRAM read and registered lookup result; feedline counter update
+     - 1
+     - 8
+   * - round complete, 64-feedline reduction
+     - 1
+     - 9
+   * - close and first header flit registered
+     - 1
+     - 10
+   * - tx beat flop, then pin
+     - 1
+     - 11
+
+The scatter into the array takes the cycle after the registered lookup
+result, so the last record is written by cycle 9, three cycles before the
+packer's first array read.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - rx_capture (x8)
+     - rxI_fclk
+     - rising and falling capture flops beside the pins, demux into a 34-bit
+       word on the rising edge
+   * - rx_fifo (x8)
+     - rxI_fclk to core_clk
+     - 8 entries of 34 bits, Gray pointers, reset handshake, record output
+   * - map_lookup (x8)
+     - core_clk
+     - window check, received-tone maps, far tags, map SRAM read, registered
+       lookup result
+   * - round_window
+     - core_clk
+     - T, round count, slot states, feedline counters, timers, mask, jumps
+   * - stabilizer_array
+     - core_clk
+     - assembly buffer and previous-outcome register, one-cycle scatter, row
+       read and clear
+   * - event_packer
+     - core_clk
+     - header and payload flits, xoff pause, history writes
+   * - history
+     - core_clk
+     - two 256x128 SRAMs and their write and read ports
+   * - tx_lane (x2)
+     - core_clk
+     - beat flops and divider beside the pins
+   * - reg_port
+     - reg_clk to core_clk
+     - four-phase handshake and its crossing
+   * - reg_block
+     - core_clk
+     - control, status and counters, map and history access
+
+Wrappers hold every cell that is not plain logic: ``sync_bits`` (two-flop
+synchronizer), ``reset_sync`` (asynchronous assertion, synchronous release),
+``clock_mux``, ``map_sram`` and ``history_sram``.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+All signals below are core_clk signals and registered at their source unless
+noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signal
+     - Meaning
+   * - rx_fifo to map_lookup
+     - rec_valid, rec_data[15:0]
+     - one record a cycle at most
+   * - round_window to map_lookup
+     - round_tag[4:0], slot_open[1:0], slot_lane_enable[1:0] (for this
+       lane), slot_clear[1:0]
+     - T, slots accepting records, lane enabled in each slot, clear pulse for
+       a slot's received-tone map
+   * - map_lookup to round_window
+     - count_valid, count_slot, count_feedline[2:0], count_error
+     - a counted record, state 3 sets the error bit
+   * - map_lookup to round_window
+     - far_valid, far_tag[4:0]
+     - a believed far tag
+   * - map_lookup to reg_block
+     - drop_parity, drop_stray, drop_overrun, drop_late, drop_duplicate
+     - one-cycle pulses
+   * - map_lookup to stabilizer_array
+     - write_valid, write_slot, write_index[9:0], write_code[1:0]
+     - registered lookup result, scattered in the next cycle
+   * - round_window to event_packer
+     - close_valid, close_slot, close_count[23:0], close_mask[63:0]
+     - round T closed, held until taken
+   * - event_packer to round_window
+     - send_start, send_done
+     - the packer took the closed round, and the round has left
+   * - event_packer to stabilizer_array
+     - read_valid, read_slot, read_row
+     - read and clear one row
+   * - stabilizer_array to event_packer
+     - row_event[31:0], row_leak[31:0]
+     - one cycle after the read
+   * - event_packer to tx_lane
+     - flit_valid, flit[31:0]
+     - one flit a cycle
+   * - event_packer to history
+     - hist_write, hist_sram, hist_addr[7:0], hist_data[127:0]
+     - one 128-bit word
+   * - reg_port to reg_block
+     - access_valid, access_write, access_addr[11:0], access_wdata[31:0];
+       access_done, access_rdata[31:0]
+     - one access at a time
+
+Floorplan
+---------
+
+The outline is a rectangle whose south edge is 1.6 times its depth. Starting
+utilization is 46%, counted as synthesized standard-cell area plus SRAM area
+over the core area. The zones below are sized from the per-module area report
+of the first synthesis, with the array at no more than 65% local density; the
+figures are in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Placement and reason
+   * - Lane columns
+     - Eight columns along the south edge, rx0 at the west. Capture flops lie
+       within a few um of their pins, then the FIFO, then the map SRAM (14.6
+       by 6.0 um, R0, pins on its west side) and the lookup.
+   * - tx lanes
+     - South-east, beat flops and divider beside their pins.
+   * - Stabilizer array
+     - Center, its south side facing the lanes and its east side facing the
+       packer.
+   * - History SRAMs
+     - North-west (MY) and north-east (R0) corners, 16.7 by 84 um each, so
+       that their pins face the center.
+   * - Packer
+     - Between the array's east side, the north-east SRAM and the tx lanes.
+   * - Register port
+     - North edge, between the SRAMs.
+
+The south edge carries 181 pins, west to east rx0 to rx7, tx0, tx1, xoff.
+Within a lane the order is data[0] to data[7], frame, fclk, data[8] to
+data[15]. The north edge carries the register port, core, reset and test
+pins. All pins are on M5. Signals route on M1 to M7; M8 and M9 carry the power
+mesh, whose block pins are on M9.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Structure
+     - Target at SS
+   * - core_clk
+     - The tx dividers and beat flops hang on a dedicated branch taken right
+       after the root buffer. Every other sink, the SRAMs included, is
+       balanced to arrive within 80 ps above that branch.
+     - tx branch at most 235 ps, all sinks at most 315 ps, tx_fclk at the pins
+       under 420 ps
+   * - rxI_fclk
+     - Pin buffer, clock mux, then the 34 capture flops on the first buffer.
+       The demux and FIFO write side hang deeper.
+     - capture flops at most 200 ps, data-minus-clock spread at most 60 ps,
+       all sinks at most 350 ps
+   * - reg_clk
+     - Pin buffer, clock mux, small tree.
+     - none beyond timing
+
+tx_fclk at the pin is the core_clk delay to the divider plus about 110 ps of
+clock-to-output and 60 ps of port buffer into the 8.2 fF load (a 3 fF PHY pin
+and 30 um of wire at 0.173 fF/um). With 5% derate the divider's clock must
+arrive by 235 ps for tx_fclk to stay under 420 ps.
+
+The inbound hold check bounds the capture clock, because data changes 200 ps
+after each rx_fclk edge. The late capture clock may exceed the early data
+arrival by about 202 ps, so with about 40 ps of data path the capture clock
+must arrive by about 229 ps; the plan gives 200 ps. If the capture clock
+cannot be made that early, the 17 data paths get matched delay instead.
