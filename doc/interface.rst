@@ -178,7 +178,7 @@ Pin timing
    * - Lane phase
      - Enabled lanes may differ in phase by S core cycles, and xoff may be
        high for X cycles while a round is being sent, with S + X at most
-       N/16 - 7 (57 at N = 1,024). Within that bound no record of an open
+       N/16 - 7 (41 at N = 768). Within that bound no record of an open
        round is lost.
 
 Frames and flits
@@ -288,8 +288,9 @@ Access rules
 A MAP access is performed only while the lane that it addresses is disabled
 in CONTROL. Otherwise a write is ignored, a read returns 0, and
 STATUS.MAP_REFUSED is set. A write to ROUND is performed only while every
-lane is disabled and no round is closed or being sent. Otherwise it is
-ignored and STATUS.ROUND_REFUSED is set. A write to ID or HISTORY is ignored
+lane is disabled, no round is closing, closed or being sent, and neither
+open slot has counted a record. Otherwise it is ignored and
+STATUS.ROUND_REFUSED is set. A write to ID or HISTORY is ignored
 and sets STATUS.READ_ONLY_WRITE.
 
 An access takes at most 8 reg_clk cycles from reg_req rising to reg_ack
@@ -322,13 +323,16 @@ Where requests meet
      - The counter clears; the increment is lost.
    * - A STATUS write 1 to clear in the cycle that sets the same bit
      - The bit stays set.
-   * - A CONTROL write in the cycle that a slot opens
-     - The new lane enables apply to that slot.
+   * - A CONTROL write that enables a lane while a slot is open
+     - The lane is enabled in that slot if the slot has not yet counted a
+       record, and in every slot that opens later.
    * - An access during core_rst_n
-     - reg_ack does not rise while core_rst_n is low or within its
-       synchronizer's release. The access is performed after release, on the
-       reset state. An access whose acknowledge the core had raised before
-       the reset may complete with read data 0.
+     - reg_ack does not rise for an access that the core has not
+       acknowledged before core_rst_n is asserted. Such an access is performed
+       after release, on the reset state. An access whose acknowledge the
+       reset cut before the reg_clk side saw it is performed again after
+       release; registers have no access side effects, so this is not seen
+       at the port except through the reset state.
    * - An access during reg_rst_n
      - The access is abandoned and reg_ack falls. A write that reached the
        core side before the reset may take effect; the order is free.
@@ -348,8 +352,8 @@ Reset values at the pins
    * - txJ_data, txJ_frame
      - 0
    * - txJ_fclk
-     - 0 during reset, toggling from the first falling core_clk edge after
-       release
+     - 0 during reset, toggling from 1.5 core_clk cycles after the core
+       reset synchronizer releases
    * - reg_ack, reg_rdata
      - 0 during reg_rst_n
    * - scan_out

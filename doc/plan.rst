@@ -18,39 +18,41 @@ Size
 ----
 
 The size parameter is ``STABILIZERS`` (N), a multiple of 64 from 768 to 1,024.
-It is set once from the first synthesis and is fixed at RTL freeze. The value
-chosen and the cell counts that decided it are recorded in the run records.
+It was set from the first synthesis to the value whose instance count came
+nearest the estimate of 49,000 instances. Every size gave more, from 54,048
+cells at 768 to 65,822 at 1,024, so N is 768. The counts at each size are in
+the run records. N is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - At N
-     - At N = 1,024
+     - At N = 768
    * - Feedlines (8 a lane)
      - 64
      - 64
    * - Tones a feedline
      - N/64
-     - 16
+     - 12
    * - Stabilizers a lane
      - N/8
-     - 128
+     - 96
    * - Round arrival at full rate
      - N/8 cycles
-     - 128
+     - 96
    * - Round departure, 3 header and N/16 payload flits
      - 3 + N/16 cycles
-     - 67
+     - 51
    * - Assembly buffer flops, 2 rounds x N x 2 bits
      - 4N
-     - 4,096
+     - 3,072
    * - Previous-outcome flops
      - N
-     - 1,024
+     - 768
    * - Received-tone map flops, 8 lanes x 2 slots x N/8
      - 2N
-     - 2,048
+     - 1,536
 
 Clocks
 ------
@@ -218,8 +220,13 @@ The FIFO is reset as a unit by either reset:
   or rx_rst_n. Its output is the write side's ready flag, so the flag falls at
   once, even with rx_fclk stopped. The write pointer is held at zero by a
   synchronous reset taken from that flag through four more rx domain flops,
-  so the pointer never changes during the first three rx_fclk cycles after
-  the flag falls.
+  so the pointer is not reset during the first three rx_fclk cycles after
+  the flag falls. It may still advance by single Gray steps then, which the
+  read side can follow.
+- The synchronizer has seven stages, so after a reset with rx_fclk stopped the
+  flag rises only after the pointer hold has cleared the pointer that the
+  stopped clock left behind. With two stages the read side saw the flag
+  first and read stale words.
 - The read side sees core_rst_n through the core reset synchronizer and
   rx_rst_n through a plain two-flop synchronizer, both edges synchronous to
   core_clk, because the core logic behind the FIFO keeps running during
@@ -232,7 +239,10 @@ The FIFO is reset as a unit by either reset:
 A lane whose rx_fclk has stopped therefore stays empty after either reset,
 and no stale word is read. After release both pointers start at zero, the
 write side starts with the first word demuxed after it has seen the read
-side's flag, and the read side reads only words written after the reset.
+side's flag, and the read side reads only words written after the reset. The
+read side presents records about 7 rx_fclk cycles after release and the
+write side writes about 11 cycles after release. A falling beat still waiting
+in the read register when the read side enters reset is dropped.
 
 Map lookup and the window check
 -------------------------------
@@ -318,12 +328,15 @@ A written record stores a 2-bit code: 01 for outcome 0, 11 for outcome 1 and
 Far tags
 ~~~~~~~~
 
-A record of good parity with d from 2 to 16 is a far record. A lane believes a
-far tag once four successive records of that lane, with nothing between them
-but records with frame low, have carried the same far tag. A believed far tag
-starts the timers of T and T+1 where they have not started, and becomes the
-newest tag if no newest tag is held or it is further ahead of T than the one
-held. A single corrupted tag therefore costs only its own record.
+A far record is one that the window check sorts into the OVERRUN row. A lane
+believes a far tag once four successive framed records of that lane have
+carried the same far tag. Any other framed record of the lane, including one
+dropped because the lane is disabled, breaks the run. The lane reports the tag
+on the fourth record of a run and on every one after it. A reported tag is
+used only if it is still 2 to 16 ahead of the current T. It then starts the
+timers of T and T+1 where they have not started, and becomes the newest tag
+if no newest tag is held or it is further ahead of T than the one held. A
+single corrupted tag therefore costs only its own record.
 
 Round window
 ------------
@@ -359,6 +372,13 @@ following holds:
 - its slot has started and its age has reached TIMEOUT;
 - the slot of T+1 has started and its age has reached SKEW_TIMEOUT.
 
+A close by count is seen by the packer three cycles after the last record's
+window check. A close by timer first stops the slot accepting records, then
+takes the mask two cycles later once the records already past the window
+check have been counted, so the packer sees it TIMEOUT + 5 cycles after the
+window check of T's first record (or SKEW_TIMEOUT + 5 after T+1's first
+record).
+
 TIMEOUT covers a round that simply stops, and SKEW_TIMEOUT, which runs from the
 first record of T+1, covers lane skew only, so that one missing or short round
 does not damage the next ones. A lane is enabled in a slot when it was enabled
@@ -386,13 +406,18 @@ copy takes the current lane enables. Then:
   opens for the new T+1.
 
 After either step the newest tag is dropped unless it is still 2 to 16 ahead
-of the new T. The jump waits for an empty T+1 slot, so a slot holding data is
+of the new T. A record of T+1 that is in its window check in the cycle of a
+jump is discarded without a count. The jump waits for an empty T+1 slot, so a slot holding data is
 never sent under another round's number: when T+1 holds records it is closed
 and sent as usual, and the jump is considered again when it has left.
 
 T and the round count start at 0 after core reset. Software may write the
-round count (register ROUND) while every lane is disabled and no round is
-closed or being sent. T then equals its low five bits and both slots clear.
+round count (register ROUND) while every lane is disabled, no round is
+closing, closed or being sent, and neither slot has counted a record, because
+a slot's written entries stay in the array until the packer reads them. T
+then equals its low five bits, both slots clear and the newest tag is
+dropped. After the last lane is disabled, open rounds close by count and
+leave, so a refused write can be repeated until it is accepted.
 
 Lane enable and disable
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,7 +425,10 @@ Lane enable and disable
 Lane enables are CONTROL bits. A disable applies from the window check of the
 cycle after the write, in both slots, so a disabled lane's feedlines drop out
 of the completion test and are flagged in the mask. An enable applies from the
-next slot that opens after the write. A lane's map SRAM can be read and
+next round accepted into an empty slot: a slot follows the lane enables until
+it counts its first record, and after that can only lose lanes. So at reset,
+with every lane disabled, the first round takes the lanes enabled when its
+first record arrives. A lane's map SRAM can be read and
 written through the register port only while the lane is disabled.
 
 Bounds
@@ -413,7 +441,7 @@ cycles after that record reaches the pins. The earliest lane's first record
 of T+2 reaches the window check about 7 cycles after its pins, N/8 cycles
 after the start of T on that lane. No record is lost while
 
-    S + X <= N/16 - 7 core cycles (57 at N = 1,024),
+    S + X <= N/16 - 7 core cycles (41 at N = 768),
 
 where S is the largest phase difference between enabled lanes and X is the
 time during which xoff is high while a round is being sent. The lanes may
@@ -421,10 +449,14 @@ therefore differ by up to N/16 - 7 cycles with xoff low, and xoff can be held
 that long with aligned lanes. The two share one margin.
 
 The default timer values follow from the same figures. TIMEOUT resets to
-N/8 + N/16 + 8 cycles (200 at N = 1,024), the arrival time of a round plus the
-largest skew and margin. SKEW_TIMEOUT resets to N/16 - 8 (56), which is at
-least the skew bound less one and lets a short round close and leave before
-the round two ahead arrives.
+N/8 + N/16 + 8 cycles (152 at N = 768), the arrival time of a round plus the
+largest skew and margin. SKEW_TIMEOUT resets to N/16 - 8 (40), which is at
+least the skew bound less one and lets a short round close and leave about
+one cycle before the round two ahead arrives. The bound above holds for
+rounds that close by count. A short round that closes by SKEW_TIMEOUT loses
+its latest lane's records that come more than SKEW_TIMEOUT cycles after
+T+1's first record, and xoff while it is sent costs records of the round two
+ahead.
 
 Stabilizer array
 ----------------
@@ -439,7 +471,12 @@ tones to one stabilizer; the OR is never empty (01 with 10 gives 11, outcome
 1).
 
 The packer reads one row of 32 stabilizers of a slot every two cycles and
-clears what it has read. For each stabilizer of the row it receives the event
+clears what it has read. It reads a row ahead of the flits that carry it, the
+first during header flit 0, and keeps the upper half of the row until its
+flit is sent, so an xoff pause between the two halves is safe. A write and a
+read-and-clear of the same row and slot in one cycle cannot happen, because
+the window accepts no record of a round that is being sent; if it did, the
+write would win. For each stabilizer of the row it receives the event
 bit and the leakage flag:
 
 .. list-table::
@@ -473,9 +510,11 @@ Event packer
 ------------
 
 When round T is closed the packer sends it: three header flits, then N/16
-payload flits, one 32-bit flit a core cycle. It starts the next closed round
-in the cycle after the last payload flit, so rounds may follow each other
-without a gap.
+payload flits, one 32-bit flit a core cycle. It latches the round count and
+slot at the start of the round. The round has left (send_done) in the cycle
+in which the last row is read, so the array's clear and the window's slot
+update take the same edge. The next round follows without a gap when it has
+closed within three cycles of that.
 
 .. list-table::
    :header-rows: 1
@@ -520,8 +559,11 @@ Each tx lane has 16 data flops and one frame flop that launch on the rising
 edge of core_clk, and a divider flop that toggles on the falling edge and
 drives txJ_fclk. A beat lasts one core cycle and carries the lane's half of
 one flit, with frame high. A beat with no flit has frame and data low. The
-divider is held at 0 in core reset and starts toggling on the first falling
-edge after release, in both lanes at once.
+beat flops follow the packer's flit valid, which is cleared in reset, so
+frame and data are low from the second rising edge after core reset is
+asserted. The divider's reset passes through one rising-edge flop, so tx_fclk
+is low from the first falling edge after that flop and starts toggling 1.5
+cycles after the synchronized release, on the same edge in both lanes.
 
 Register port
 -------------
@@ -533,10 +575,14 @@ crosses into core_clk through a two-flop synchronizer. The core side performs
 the access when it sees the request, not while in reset, and raises its
 acknowledge level, which crosses back. The reg_clk side then drives reg_rdata,
 raises reg_ack and withdraws its internal request at once, and holds reg_ack
-until reg_req falls and the core's acknowledge has fallen. An access is
-therefore performed once, even when a core reset cuts the handshake. The
-address, write flag and data cross as qualified data held stable by the
-handshake. Registers and access rules are in the interface specification.
+until reg_req falls and the core's acknowledge has fallen. A new access
+starts only when the synchronized acknowledge is low. The address, write flag
+and data cross as qualified data held stable by the handshake. The read data
+hold register is not cleared by core reset, so an acknowledged read returns
+its true data. If a core reset cuts an acknowledge that the reg_clk side has
+not yet seen, the access is performed again after release, on the reset
+state. Every register access is idempotent, so the requester sees one access
+either way. Registers and access rules are in the interface specification.
 
 Latency
 -------
@@ -554,31 +600,34 @@ follows. The requirement is 16.
    * - capture and demux into the FIFO word
      - 2
      - 2
+   * - FIFO entry written on the next rx_fclk edge
+     - 1
+     - 3
    * - write pointer through the synchronizer, phase unknown
      - 3
-     - 5
+     - 6
    * - FIFO read register, second record of a word one cycle later
      - 1
-     - 6
+     - 7
    * - window check, count pulse registered, SRAM address taken
      - 1
-     - 7
+     - 8
    * - SRAM read and registered lookup result; feedline counter update
      - 1
-     - 8
-   * - round complete, 64-feedline reduction
-     - 1
      - 9
-   * - close and first header flit registered
+   * - round complete and close, 64-feedline reduction
      - 1
      - 10
-   * - tx beat flop, then pin
+   * - first header flit registered
      - 1
      - 11
+   * - tx beat flop, then pin
+     - 1
+     - 12
 
 The scatter into the array takes the cycle after the registered lookup
-result, so the last record is written by cycle 9, three cycles before the
-packer's first array read.
+result, so the last record is written by cycle 10, before the packer's first
+array read. The workload run measures 12 cycles.
 
 Units
 -----
