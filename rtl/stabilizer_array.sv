@@ -1,0 +1,123 @@
+module stabilizer_array #(
+  parameter int STABILIZERS = 768
+) (
+  input  logic        clock,
+  input  logic        reset_n,
+  input  logic [7:0]  write_valid,
+  input  logic [7:0]  write_slot,
+  input  logic [79:0] write_index,
+  input  logic [15:0] write_code,
+  input  logic        read_valid,
+  input  logic        read_slot,
+  input  logic [4:0]  read_row,
+  output logic [31:0] row_event,
+  output logic [31:0] row_leak
+);
+
+  localparam int ROWS = STABILIZERS / 32;
+
+  logic [7:0]  row_select [2][ROWS];
+  logic [7:0]  column_low [32];
+  logic [7:0]  column_high [32];
+  logic [1:0]  slot_entry [2][ROWS][32];
+  logic [1:0]  slot_entry_next [2][ROWS][32];
+  logic [1:0]  scatter_code [2][ROWS][32];
+  logic [31:0] previous_outcome [ROWS];
+  logic [31:0] previous_outcome_next [ROWS];
+  logic [ROWS-1:0] read_hit;
+
+  // row selects per slot and lane
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          row_select[slot][row][lane] = write_valid[lane] & (write_slot[lane] == slot[0]) & (write_index[10*lane+5 +: 5] == row[4:0]);
+        end
+      end
+    end
+  end
+
+  // column selects with the code folded in
+  always_comb begin
+    for (int column = 0; column < 32; column++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        column_low[column][lane] = (write_index[10*lane +: 5] == column[4:0]) & write_code[2*lane];
+        column_high[column][lane] = (write_index[10*lane +: 5] == column[4:0]) & write_code[2*lane+1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      read_hit[row] = read_valid & (read_row == row[4:0]);
+    end
+  end
+
+  // scatter
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        for (int column = 0; column < 32; column++) begin
+          scatter_code[slot][row][column][0] = |(row_select[slot][row] & column_low[column]);
+          scatter_code[slot][row][column][1] = |(row_select[slot][row] & column_high[column]);
+        end
+      end
+    end
+  end
+
+  // hold and clear
+  // a written code is never 00, so the OR of its two bits doubles as the write enable
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        for (int column = 0; column < 32; column++) begin
+          if (scatter_code[slot][row][column] != 2'b00) begin
+            slot_entry_next[slot][row][column] = scatter_code[slot][row][column];
+          end else if (read_hit[row] & (read_slot == slot[0])) begin
+            slot_entry_next[slot][row][column] = 2'b00;
+          end else begin
+            slot_entry_next[slot][row][column] = slot_entry[slot][row][column];
+          end
+        end
+      end
+    end
+  end
+
+  // previous outcome from codes 01 and 11
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      for (int column = 0; column < 32; column++) begin
+        if (read_hit[row] & slot_entry[read_slot][row][column][0]) begin
+          previous_outcome_next[row][column] = slot_entry[read_slot][row][column][1];
+        end else begin
+          previous_outcome_next[row][column] = previous_outcome[row][column];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int row = 0; row < ROWS; row++) begin
+      if (!reset_n) begin
+        slot_entry[0][row] <= '{default: 2'b00};
+        slot_entry[1][row] <= '{default: 2'b00};
+        previous_outcome[row] <= 32'd0;
+      end else begin
+        slot_entry[0][row] <= slot_entry_next[0][row];
+        slot_entry[1][row] <= slot_entry_next[1][row];
+        previous_outcome[row] <= previous_outcome_next[row];
+      end
+    end
+  end
+
+  // row read
+  always_ff @(posedge clock) begin
+    if (read_valid) begin
+      for (int column = 0; column < 32; column++) begin
+        row_event[column] <= slot_entry[read_slot][read_row][column][0] & (slot_entry[read_slot][read_row][column][1] ^ previous_outcome[read_row][column]);
+        row_leak[column] <= slot_entry[read_slot][read_row][column][1] & ~slot_entry[read_slot][read_row][column][0];
+      end
+    end
+  end
+
+endmodule
