@@ -1,0 +1,1709 @@
+`timescale 1ns/1ps
+
+module corona_sag_tb;
+  import corona_sag_tb_pkg::*;
+
+  typedef struct {
+    bit frame;
+    bit [15:0] data;
+    int round;
+    bit guar;
+  } beat_t;
+
+  // round modifiers
+  localparam int M_MISSING = 1;
+  localparam int M_PARITY = 2;
+  localparam int M_STATE3 = 4;
+  localparam int M_DUP = 8;
+  localparam int M_DUPSHORT = 16;
+  localparam int M_FAR1 = 32;
+  localparam int M_FAR3 = 64;
+  localparam int M_FAR4 = 128;
+  localparam int M_STRAY = 256;
+  localparam int M_STOPHALF = 512;
+
+  logic [15:0] rx_data [8];
+  logic        rx_frame [8];
+  logic        rx_fclk [8];
+  logic [15:0] tx0_data;
+  logic [15:0] tx1_data;
+  logic        tx0_frame;
+  logic        tx1_frame;
+  logic        tx0_fclk;
+  logic        tx1_fclk;
+  logic        xoff;
+  logic        reg_clk;
+  logic        reg_rst_n;
+  logic        reg_req;
+  logic        reg_we;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        rx_rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  corona_sag dut (
+    .rx0_data(rx_data[0]),
+    .rx1_data(rx_data[1]),
+    .rx2_data(rx_data[2]),
+    .rx3_data(rx_data[3]),
+    .rx4_data(rx_data[4]),
+    .rx5_data(rx_data[5]),
+    .rx6_data(rx_data[6]),
+    .rx7_data(rx_data[7]),
+    .rx0_frame(rx_frame[0]),
+    .rx1_frame(rx_frame[1]),
+    .rx2_frame(rx_frame[2]),
+    .rx3_frame(rx_frame[3]),
+    .rx4_frame(rx_frame[4]),
+    .rx5_frame(rx_frame[5]),
+    .rx6_frame(rx_frame[6]),
+    .rx7_frame(rx_frame[7]),
+    .rx0_fclk(rx_fclk[0]),
+    .rx1_fclk(rx_fclk[1]),
+    .rx2_fclk(rx_fclk[2]),
+    .rx3_fclk(rx_fclk[3]),
+    .rx4_fclk(rx_fclk[4]),
+    .rx5_fclk(rx_fclk[5]),
+    .rx6_fclk(rx_fclk[6]),
+    .rx7_fclk(rx_fclk[7]),
+    .tx0_data(tx0_data),
+    .tx1_data(tx1_data),
+    .tx0_frame(tx0_frame),
+    .tx1_frame(tx1_frame),
+    .tx0_fclk(tx0_fclk),
+    .tx1_fclk(tx1_fclk),
+    .xoff(xoff),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_rst_n(rx_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.8889;
+  int core_hi_ps = 444;
+  int core_lo_ps = 445;
+  int rx_half_ps = 889;
+  int reg_ps = 20000;
+  int reg_phase_ps = 0;
+  real watchdog_us = 200.0;
+  bit cfg_done = 0;
+  bit model_on = 0;
+  int n = 1024;
+  int f = 16;
+  int rpl = 128;
+  int npay = 64;
+  int verbose = 0;
+
+  sag_model_c m;
+  prng_c rng;
+  prng_c lane_rng [8];
+  int errors = 0;
+  int error_prints = 0;
+
+  // lanes
+  int rx_phase_ps [8];
+  bit rx_stop [8];
+  int rx_drift_ps [8];
+  bit drift_on = 0;
+  int beats_done [8];
+  beat_t cur_beat [8];
+  beat_t lane_q [8][$];
+  bit idle_noise = 0;
+
+  // traffic
+  bit traffic_on = 0;
+  int next_round = 0;
+  int traffic_end = -1;
+  bit [7:0] traffic_lanes = 8'hFF;
+  bit [7:0] run_lanes = 8'hFF;
+  int mods [int];
+  bit unprot [int];
+  bit protect_on = 1;
+  bit [27:0] map_img [8][64];
+  real first_rec_t [longint];
+  bit collide_mode = 0;
+  int pair_lane_a [$];
+  int pair_idx_a [$];
+  int pair_lane_b [$];
+  int pair_idx_b [$];
+  int pair_shift [$];
+
+  // register port
+  bit acc_active = 0;
+  real acc_t_req = 0.0;
+  real last_ack_rise = 0.0;
+  int acc_count = 0;
+  real acc_time_max = 0.0;
+
+  // resets
+  real core_assert_t = 0.0;
+  real rx_assert_t = 0.0;
+  bit core_in_reset = 0;
+  bit rx_in_reset = 0;
+
+  // tx side
+  bit tx_check_on = 0;
+  int core_low_edges = 0;
+  int since_release = 0;
+  bit fclk_started = 0;
+  logic last_fclk = 0;
+  int xoff_count = 0;
+  bit beat_forbidden = 0;
+  bit beat_forbidden_q = 0;
+  bit beat_pause_ok = 0;
+  bit beat_pause_ok_q = 0;
+  obs_round_c cur_obs = null;
+  int obs_flits = 0;
+  real header_t [int];
+  real done_t [int];
+  int last_done_count = -1;
+  int round_out_max = 0;
+  int rounds_out = 0;
+  real last_frame_t = 0.0;
+  real xoff_rise_t = 0.0;
+  real xoff_fall_t = -1.0e9;
+  real stop_t [8];
+  real rx_fall_t [8];
+  bit rx_stopped [8];
+  bit reg_traffic_on = 0;
+
+  function automatic real now_cyc();
+    return $realtime / period_ns;
+  endfunction
+
+  function automatic void fail(string msg);
+    errors++;
+    if (error_prints < 40) begin
+      $display("ERROR %0.3f ns: %s", $realtime, msg);
+      error_prints++;
+    end
+  endfunction
+
+  task automatic wait_ps(int ps);
+    #(ps / 1000.0);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // clocks
+
+  initial begin
+    core_clk = 0;
+    wait (cfg_done);
+    forever begin
+      wait_ps(core_lo_ps);
+      core_clk = 1;
+      wait_ps(core_hi_ps);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    reg_clk = 0;
+    wait (cfg_done);
+    wait_ps(reg_phase_ps);
+    forever begin
+      wait_ps(reg_ps / 2);
+      reg_clk = 1;
+      wait_ps(reg_ps - reg_ps / 2);
+      reg_clk = 0;
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+
+    initial begin
+      int lo_ps;
+      int step;
+      int periods;
+      rx_fclk[i] = 0;
+      wait (cfg_done);
+      wait_ps(rx_phase_ps[i]);
+      periods = 0;
+      forever begin
+        if (rx_stop[i]) begin
+          rx_stopped[i] = 1;
+          wait (!rx_stop[i]);
+          rx_stopped[i] = 0;
+        end
+        lo_ps = rx_half_ps;
+        periods++;
+        // slow wander of the lane phase, bounded so the FIFO stays centered
+        if (drift_on && periods % 16 == 0) begin
+          step = lane_rng[i].range(-1, 1);
+          if (rx_drift_ps[i] >= 60) step = -1;
+          if (rx_drift_ps[i] <= -60) step = 1;
+          rx_drift_ps[i] += step;
+          lo_ps += step;
+        end
+        rx_fclk[i] = 1;
+        wait_ps(rx_half_ps);
+        rx_fclk[i] = 0;
+        rx_fall_t[i] = now_cyc();
+        wait_ps(lo_ps);
+      end
+    end
+
+    initial begin
+      beat_t b;
+      rx_data[i] = 0;
+      rx_frame[i] = 0;
+      cur_beat[i].frame = 0;
+      cur_beat[i].data = 0;
+      cur_beat[i].round = -1;
+      cur_beat[i].guar = 0;
+      wait (cfg_done);
+      forever begin
+        @(rx_fclk[i]);
+        if (cur_beat[i].frame) log_record(i, cur_beat[i]);
+        // center-aligned: the next beat changes midway between edges
+        wait_ps(rx_half_ps / 2);
+        if (lane_q[i].size() > 0) b = lane_q[i].pop_front();
+        else b = idle_beat(i);
+        beats_done[i]++;
+        cur_beat[i] = b;
+        rx_data[i] = b.data;
+        rx_frame[i] = b.frame;
+      end
+    end
+
+  end
+
+  function automatic beat_t idle_beat(int lane);
+    beat_t b;
+    b.frame = 0;
+    b.data = idle_noise ? 16'(lane_rng[lane].next()) : 16'h0;
+    b.round = -1;
+    b.guar = 0;
+    return b;
+  endfunction
+
+  function automatic void log_record(int lane, beat_t b);
+    bit g;
+    longint key;
+    if (!model_on) return;
+    g = b.guar && protect_on && protected_round(b.round);
+    m.add_record(lane, b.data, now_cyc(), b.round, g);
+    if (b.round >= 0) begin
+      key = longint'(b.round) * 8 + lane;
+      if (!first_rec_t.exists(key)) begin
+        first_rec_t[key] = now_cyc();
+        if (verbose > 1) $display("%0.1f ns: first record of round %0d on lane %0d", $realtime, b.round, lane);
+      end
+    end
+  endfunction
+
+  // records and rounds
+
+  function automatic bit [15:0] make_record(int fl, int tone, int tag, int state);
+    bit [15:0] d;
+    d[15:13] = fl[2:0];
+    d[12:9] = tone[3:0];
+    d[8:4] = tag[4:0];
+    d[3:2] = state[1:0];
+    d[0] = rng.below(2);
+    d[1] = ^d[15:2];
+    return d;
+  endfunction
+
+  function automatic bit [15:0] retag(bit [15:0] d, int tag);
+    d[8:4] = tag[4:0];
+    d[1] = ^d[15:2];
+    return d;
+  endfunction
+
+  function automatic int random_state();
+    if (rng.chance(1, 16)) return 2;
+    return rng.below(2);
+  endfunction
+
+  function automatic void shuffle(ref int order[$]);
+    for (int i = order.size() - 1; i > 0; i--) begin
+      int j = rng.below(i + 1);
+      int t = order[i];
+      order[i] = order[j];
+      order[j] = t;
+    end
+  endfunction
+
+  function automatic int first_lane(bit [7:0] lanes, int skip);
+    for (int l = 0; l < 8; l++) if (lanes[l]) begin
+      if (skip == 0) return l;
+      skip--;
+    end
+    return 0;
+  endfunction
+
+  // order of one lane's records in a round; in the collision run the second
+  // lane of each pair sends its tone in the same beat as the first lane, or
+  // a fixed number of beats later
+  function automatic void lane_order(int lane, ref int order[$], ref int pos_a[int]);
+    int slot[$];
+    int rest[$];
+    int fixed[int];
+    order.delete();
+    if (!collide_mode || lane == pair_lane_a[0]) begin
+      for (int idx = 0; idx < rpl; idx++) order.push_back(idx);
+      shuffle(order);
+      return;
+    end
+    for (int p = 0; p < rpl; p++) slot.push_back(-1);
+    foreach (pair_lane_b[k]) begin
+      if (pair_lane_b[k] == lane && pair_lane_a[k] != lane) begin
+        int p = pos_a[pair_idx_a[k]] + pair_shift[k];
+        if (p >= rpl) p = pos_a[pair_idx_a[k]] - pair_shift[k];
+        if (slot[p] < 0) begin
+          slot[p] = pair_idx_b[k];
+          fixed[pair_idx_b[k]] = 1;
+        end
+      end
+    end
+    for (int idx = 0; idx < rpl; idx++) if (!fixed.exists(idx)) rest.push_back(idx);
+    shuffle(rest);
+    for (int p = 0; p < rpl; p++) if (slot[p] < 0) slot[p] = rest.pop_front();
+    order = slot;
+  endfunction
+
+  function automatic void gen_round(int c);
+    int tag = c & 31;
+    int md = mods.exists(c) ? mods[c] : 0;
+    int pos_a[int];
+    int order_a[$];
+    int l_first = first_lane(run_lanes, 0);
+    int l_second = first_lane(run_lanes, 1);
+    if (collide_mode) begin
+      lane_order(pair_lane_a[0], order_a, pos_a);
+      foreach (order_a[p]) pos_a[order_a[p]] = p;
+    end
+    for (int l = 0; l < 8; l++) begin
+      beat_t list[$];
+      int order[$];
+      beat_t b;
+      if (!traffic_lanes[l] || (md & M_MISSING) != 0) begin
+        repeat (rpl) list.push_back(idle_beat(l));
+      end else begin
+        if (collide_mode && l == pair_lane_a[0]) order = order_a;
+        else lane_order(l, order, pos_a);
+        foreach (order[p]) begin
+          int idx = order[p];
+          b.frame = 1;
+          b.data = make_record(idx / f, idx % f, tag, random_state());
+          b.round = c;
+          b.guar = 1;
+          list.push_back(b);
+        end
+        if ((md & M_PARITY) != 0 && (l == l_first || l == l_second)) begin
+          int p = rng.range(4, rpl - 4);
+          list[p].data[14] = ~list[p].data[14];
+          list[p].guar = 0;
+        end
+        if ((md & M_STATE3) != 0 && (l == l_first || l == l_second)) begin
+          int p = rng.range(0, rpl - 1);
+          list[p].data[3:2] = 2'b11;
+          list[p].data[1] = ^list[p].data[15:2];
+        end
+        if ((md & M_DUP) != 0 && l == l_first) begin
+          for (int k = 0; k < 2; k++) begin
+            int p = rng.range(0, rpl / 2);
+            b = list[p];
+            b.guar = 0;
+            b.data[0] = ~b.data[0];
+            list.insert(p + rng.range(5, 20), b);
+          end
+        end
+        if ((md & M_DUPSHORT) != 0 && l == l_second) begin
+          // one tone of a feedline lost to parity and another tone sent twice
+          int p = rng.range(0, rpl / 2);
+          int fl = list[p].data[15:13];
+          list[p].data[6] = ~list[p].data[6];
+          list[p].guar = 0;
+          for (int q = p + 1; q < rpl; q++) begin
+            if (list[q].data[15:13] == fl) begin
+              b = list[q];
+              b.guar = 0;
+              list.insert(q + 3, b);
+              break;
+            end
+          end
+        end
+        if ((md & M_FAR1) != 0 && l == l_first) begin
+          int p = rng.range(8, rpl - 8);
+          list[p].data = retag(list[p].data, tag + 10);
+          list[p].guar = 0;
+        end
+        if ((md & M_FAR3) != 0 && l == l_second) begin
+          int p = rng.range(8, rpl - 8);
+          for (int k = 0; k < 3; k++) begin
+            list[p + k].data = retag(list[p + k].data, tag + 10);
+            list[p + k].guar = 0;
+          end
+        end
+        if ((md & M_FAR4) != 0 && l == l_first) begin
+          // late in the round so that T+1 already holds records when T leaves
+          int p = rpl - 12;
+          for (int k = 0; k < 4; k++) begin
+            list[p + k].data = retag(list[p + k].data, tag + 10);
+            list[p + k].guar = 0;
+          end
+        end
+        if ((md & M_STRAY) != 0 && l == l_first) begin
+          b.frame = 1;
+          b.data = make_record(1, 1, tag - 12, 0);
+          b.round = -1;
+          b.guar = 0;
+          list.insert(rng.range(0, rpl - 1), b);
+          // a tone past N/64, where N leaves room for one
+          if (f < 16) begin
+            b.data = make_record(2, f, tag, 1);
+            list.insert(rng.range(0, rpl - 1), b);
+          end
+        end
+        if ((md & M_STOPHALF) != 0) begin
+          for (int p = rpl / 2; p < list.size(); p++) list[p] = idle_beat(l);
+        end
+      end
+      foreach (list[p]) lane_q[l].push_back(list[p]);
+    end
+  endfunction
+
+  initial begin
+    wait (cfg_done);
+    forever begin
+      @(posedge core_clk);
+      if (traffic_on && next_round != traffic_end) begin
+        int minq;
+        minq = 1 << 30;
+        for (int l = 0; l < 8; l++) if (!rx_stop[l] && lane_q[l].size() < minq) minq = lane_q[l].size();
+        if (minq < rpl + 16) begin
+          gen_round(next_round);
+          next_round = (next_round + 1) & 24'hFFFFFF;
+        end
+      end
+    end
+  end
+
+  task automatic start_traffic(int first, int offsets[8], input bit align = 0);
+    // just after a lane 0 beat, so lane 7 in the access run starts first within the beat
+    if (align) begin
+      @(posedge rx_fclk[0]);
+      wait_ps(rx_half_ps / 2 + 20);
+    end
+    for (int l = 0; l < 8; l++) begin
+      lane_q[l].delete();
+      repeat (offsets[l]) lane_q[l].push_back(idle_beat(l));
+    end
+    next_round = first & 24'hFFFFFF;
+    traffic_end = -1;
+    traffic_on = 1;
+  endtask
+
+  task automatic stop_traffic();
+    bit busy = 1;
+    traffic_on = 0;
+    while (busy) begin
+      @(posedge core_clk);
+      busy = 0;
+      for (int l = 0; l < 8; l++) if (lane_q[l].size() > 0 && !rx_stop[l]) busy = 1;
+    end
+  endtask
+
+  task automatic run_rounds(int count);
+    traffic_end = (next_round + count) & 24'hFFFFFF;
+    wait (next_round == traffic_end);
+  endtask
+
+  task automatic wait_rounds_out(int count, int limit = 8000);
+    int target = rounds_out + count;
+    int k = 0;
+    while (rounds_out < target) begin
+      @(posedge core_clk);
+      if (++k > limit) begin
+        fail($sformatf("%0d more rounds not sent", count));
+        return;
+      end
+    end
+  endtask
+
+  // map
+
+  function automatic void make_map();
+    int perm[$];
+    int k;
+    for (int s = 0; s < n; s++) perm.push_back(s);
+    shuffle(perm);
+    k = 0;
+    for (int l = 0; l < 8; l++) begin
+      for (int w = 0; w < 64; w++) map_img[l][w] = 28'(lane_rng[l].next());
+      for (int fl = 0; fl < 8; fl++) begin
+        for (int t = 0; t < f; t++) begin
+          bit [13:0] e;
+          e[9:0] = perm[k++];
+          e[10] = rng.below(2);
+          e[11] = 1;
+          e[13:12] = rng.below(4);
+          set_entry(l, fl, t, e);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void set_entry(int l, int fl, int t, bit [13:0] e);
+    int w = fl * 8 + t / 2;
+    if (t % 2 == 0) map_img[l][w][13:0] = e;
+    else map_img[l][w][27:14] = e;
+  endfunction
+
+  function automatic bit [13:0] get_entry(int l, int fl, int t);
+    int w = fl * 8 + t / 2;
+    return (t % 2 == 0) ? map_img[l][w][13:0] : map_img[l][w][27:14];
+  endfunction
+
+  task automatic program_maps(bit [7:0] lanes);
+    for (int l = 0; l < 8; l++) begin
+      if (!lanes[l]) continue;
+      for (int w = 0; w < 64; w++) begin
+        if (w % 8 >= f / 2) continue;
+        reg_write(12'h200 + l * 64 + w, {4'h0, map_img[l][w]});
+      end
+    end
+  endtask
+
+  // register port requester: inputs change at the falling edge, half a
+  // period before the port samples them
+
+  task automatic reg_access(int addr, bit we, bit [31:0] wdata, output bit [31:0] rdata, input int cut_reg_at = -1,
+                            input int cut_core_at = -1);
+    reg_acc_c a = new();
+    int waited;
+    bit abandoned;
+    rdata = 0;
+    @(negedge reg_clk);
+    a.addr = addr;
+    a.we = we;
+    a.wdata = wdata;
+    a.t_req = now_cyc();
+    acc_t_req = a.t_req;
+    acc_active = 1;
+    reg_addr = addr[11:0];
+    reg_we = we;
+    reg_wdata = wdata;
+    reg_req = 1;
+    waited = 0;
+    abandoned = 0;
+    if (!core_rst_n) a.cut_core = 1;
+    if (cut_reg_at >= 0) fork
+      begin
+        repeat (cut_reg_at) @(posedge reg_clk);
+        #(0.3);
+        reg_reset_pulse(60.0);
+      end
+    join_none
+    if (cut_core_at >= 0) fork
+      begin
+        repeat (cut_core_at) @(posedge reg_clk);
+        #(0.3);
+        core_reset_pulse(100.0);
+      end
+    join_none
+    while (1) begin
+      @(posedge reg_clk);
+      waited++;
+      if (!core_rst_n) a.cut_core = 1;
+      @(negedge reg_clk);
+      if (!reg_rst_n) begin
+        abandoned = 1;
+        break;
+      end
+      if (reg_ack === 1'b1) break;
+      if (waited > 400) begin
+        fail($sformatf("no reg_ack for access to %03h", addr));
+        abandoned = 1;
+        break;
+      end
+    end
+    if (abandoned) begin
+      a.cut_reg = 1;
+      reg_req = 0;
+      wait (reg_rst_n);
+    end else begin
+      a.t_ack = last_ack_rise;
+      a.acked = 1;
+      a.rdata = reg_rdata;
+      rdata = reg_rdata;
+      acc_count++;
+      if (!a.cut_core && reg_ps >= 20000) begin
+        real took = (a.t_ack - a.t_req) * period_ns / (reg_ps / 1000.0) + 0.5;
+        if (took > acc_time_max) acc_time_max = took;
+        if (took > ((addr >= 12'h800) ? 10.0 : 8.0))
+          fail($sformatf("access to %03h took %0.1f reg_clk cycles from reg_req to reg_ack", addr, took));
+      end
+      reg_req = 0;
+      waited = 0;
+      while (reg_ack === 1'b1) begin
+        @(negedge reg_clk);
+        waited++;
+        if (!core_rst_n) a.cut_core = 1;
+        if (!reg_rst_n) begin
+          a.cut_reg = a.we;
+          wait (reg_rst_n);
+          break;
+        end
+        if (waited > 400) begin
+          fail("reg_ack stays high after reg_req fell");
+          break;
+        end
+      end
+    end
+    if (a.t_ack < a.t_req) a.t_ack = now_cyc();
+    acc_active = 0;
+    if (model_on) m.add_reg(a);
+  endtask
+
+  task automatic reg_write(int addr, bit [31:0] data);
+    bit [31:0] unused;
+    reg_access(addr, 1, data, unused);
+  endtask
+
+  task automatic reg_read(int addr, output bit [31:0] data);
+    reg_access(addr, 0, 0, data);
+  endtask
+
+  task automatic reg_check(int addr, bit [31:0] expected);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected) fail($sformatf("read %03h gave %08h, expected %08h", addr, data, expected));
+  endtask
+
+  always @(posedge reg_ack) last_ack_rise = now_cyc();
+
+  // reg_ack and reg_rdata during the resets
+  initial begin
+    int low_edges;
+    wait (cfg_done);
+    low_edges = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n) begin
+        low_edges++;
+        if (low_edges > 2 && (reg_ack !== 1'b0 || reg_rdata !== 32'h0))
+          fail($sformatf("reg_ack %b reg_rdata %08h %0d reg_clk cycles into reg_rst_n", reg_ack, reg_rdata, low_edges));
+      end else low_edges = 0;
+    end
+  end
+
+  always @(posedge reg_ack) begin
+    if (cfg_done && core_in_reset && (now_cyc() - core_assert_t) * period_ns > 3.0 * reg_ps / 1000.0 + 1.0)
+      fail("reg_ack rose during core_rst_n");
+  end
+
+  // resets
+
+  task automatic core_reset_pulse(real len_ns);
+    core_rst_n = 0;
+    core_assert_t = now_cyc();
+    core_in_reset = 1;
+    if (model_on) m.add_core_reset(core_assert_t);
+    #(len_ns);
+    core_rst_n = 1;
+    if (model_on) m.core_reset_release(now_cyc());
+    core_in_reset = 0;
+  endtask
+
+  // a lane reset or a stopped clock can delay the timer of the round after
+  // the cut one, which then leaves late, and the loss can repeat for several
+  // rounds. The skew bound protects rounds again two rounds after the first
+  // complete round at the tx pins.
+  bit hold_protect = 0;
+  int resume_round = -1;
+
+  function automatic void unprotect_near();
+    hold_protect = 1;
+    resume_round = -1;
+  endfunction
+
+  function automatic bit protected_round(int c);
+    if (unprot.exists(c)) return 0;
+    if (!hold_protect) return 1;
+    if (resume_round < 0) return 0;
+    return ((c - resume_round) & 24'hFFFFFF) < 24'h800000;
+  endfunction
+
+  function automatic bit rx_stop_any();
+    for (int l = 0; l < 8; l++) if (rx_stop[l]) return 1;
+    return 0;
+  endfunction
+
+  task automatic rx_reset_pulse(real len_ns);
+    unprotect_near();
+    rx_rst_n = 0;
+    rx_assert_t = now_cyc();
+    rx_in_reset = 1;
+    if (model_on) m.add_fifo_window(8'hFF, rx_assert_t, INF, 0);
+    #(len_ns);
+    rx_rst_n = 1;
+    if (model_on) m.set_fifo_release(8'hFF, now_cyc());
+    rx_in_reset = 0;
+  endtask
+
+  task automatic reg_reset_pulse(real len_ns);
+    reg_rst_n = 0;
+    #(len_ns);
+    reg_rst_n = 1;
+  endtask
+
+  // xoff
+
+  task automatic xoff_high(real cyc);
+    wait_ps(rng.range(1, 880));
+    xoff = 1;
+    xoff_rise_t = now_cyc();
+    if (model_on) m.xoff_rise(xoff_rise_t);
+    #(cyc * period_ns);
+    xoff = 0;
+    xoff_fall_t = now_cyc();
+    if (model_on) m.xoff_fall(xoff_fall_t);
+  endtask
+
+  // tx lanes, as the decoder sees them at each tx_fclk edge
+
+  initial begin
+    wait (cfg_done);
+    forever begin
+      @(posedge core_clk);
+      if (xoff === 1'b1) xoff_count++;
+      else xoff_count = 0;
+      beat_forbidden = (xoff_count >= 4);
+      // a pause is explained only by xoff high within the last three cycles
+      beat_pause_ok = (xoff === 1'b1) || (xoff_fall_t > now_cyc() - 3.0);
+      if (!core_rst_n) core_low_edges++;
+      else core_low_edges = 0;
+      if (core_low_edges == 3) begin
+        tx_check_on = 1;
+        fclk_started = 0;
+        since_release = 0;
+        if (cur_obs != null) begin
+          m.obs_truncate(cur_obs);
+          cur_obs = null;
+        end
+        header_t.delete();
+        done_t.delete();
+      end
+      @(negedge core_clk);
+      beat_forbidden_q = beat_forbidden;
+      beat_pause_ok_q = beat_pause_ok;
+      #(0.05);
+      if (tx_check_on) tx_sample();
+    end
+  end
+
+  function automatic void tx_sample();
+    bit [31:0] flit;
+    real t_launch;
+    bit in_reset;
+    flit = {tx1_data, tx0_data};
+    t_launch = now_cyc() - 0.05 / period_ns - core_hi_ps / 1000.0 / period_ns;
+    in_reset = (core_low_edges >= 3);
+    if (tx0_fclk !== tx1_fclk) fail($sformatf("tx0_fclk %b tx1_fclk %b", tx0_fclk, tx1_fclk));
+    if (!core_rst_n && !in_reset) begin
+      last_fclk = tx0_fclk;
+      return;
+    end
+    if (in_reset) begin
+      if (tx0_fclk !== 1'b0 || tx0_frame !== 1'b0 || tx1_frame !== 1'b0 || flit !== 32'h0)
+        fail("tx lanes not quiet during core_rst_n");
+      last_fclk = tx0_fclk;
+      return;
+    end
+    since_release++;
+    if (!fclk_started) begin
+      if (tx0_fclk !== last_fclk) fclk_started = 1;
+      else if (since_release > 6) begin
+        fail("tx_fclk does not start after core_rst_n release");
+        fclk_started = 1;
+      end
+    end else if (tx0_fclk === last_fclk) fail("tx_fclk missed a falling core_clk edge");
+    last_fclk = tx0_fclk;
+    if (tx0_frame !== tx1_frame) fail($sformatf("tx frames differ: %b %b", tx0_frame, tx1_frame));
+    if (tx0_frame !== 1'b1) begin
+      if (flit !== 32'h0 || tx0_frame !== 1'b0) fail($sformatf("beat without a flit carries %08h", flit));
+      if (cur_obs != null && !beat_pause_ok_q)
+        fail($sformatf("round %0d paused after %0d flits without xoff", cur_obs.count, obs_flits));
+      return;
+    end
+    if (beat_forbidden_q) fail("flit sent from the fourth core_clk cycle after xoff rose");
+    last_frame_t = t_launch;
+    if (cur_obs == null) begin
+      if (flit[31:24] != 8'hA5) begin
+        fail($sformatf("flit %08h where a header was due", flit));
+        return;
+      end
+      cur_obs = new();
+      cur_obs.count = flit[23:0];
+      cur_obs.flit.push_back(flit);
+      cur_obs.t.push_back(t_launch);
+      obs_flits = 1;
+      header_t[cur_obs.count] = $realtime;
+      if (model_on) m.obs_header(cur_obs);
+      return;
+    end
+    cur_obs.flit.push_back(flit);
+    cur_obs.t.push_back(t_launch);
+    obs_flits++;
+    if (obs_flits == 3 + npay) begin
+      int out = $rtoi(t_launch - cur_obs.t[0] + 1.5);
+      rounds_out++;
+      if (out > round_out_max) round_out_max = out;
+      if (model_on) begin
+        m.obs_leave(cur_obs);
+        m.obs_complete(cur_obs);
+      end
+      done_t[cur_obs.count] = $realtime;
+      last_done_count = cur_obs.count;
+      if (hold_protect && resume_round < 0 && core_rst_n && rx_rst_n && !rx_stop_any()) begin
+        bit [63:0] mask = {cur_obs.flit[2], cur_obs.flit[1]};
+        bit complete = 1;
+        for (int l = 0; l < 8; l++) if (run_lanes[l] && mask[8 * l +: 8] != 0) complete = 0;
+        if (complete) resume_round = (cur_obs.count + 2) & 24'hFFFFFF;
+      end
+      if (verbose > 0) $display("%0.1f ns: round %0d out, mask %016h", $realtime, cur_obs.count, {cur_obs.flit[2], cur_obs.flit[1]});
+      cur_obs = null;
+    end
+  endfunction
+
+  task automatic wait_header(int count, int limit = 4000);
+    int k = 0;
+    while (!header_t.exists(count & 24'hFFFFFF)) begin
+      @(posedge core_clk);
+      if (++k > limit) begin
+        fail($sformatf("round %0d not sent", count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_done(int count, int limit = 4000);
+    int k = 0;
+    while (!done_t.exists(count & 24'hFFFFFF)) begin
+      @(posedge core_clk);
+      if (++k > limit) begin
+        fail($sformatf("round %0d not completed", count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int idle);
+    int k = 0;
+    while (k < idle) begin
+      @(posedge core_clk);
+      if (cur_obs != null || (now_cyc() - last_frame_t) < 2.0) k = 0;
+      else k++;
+    end
+  endtask
+
+  // model horizon: the model only passes a time once every observation
+  // that can bear on it is in
+
+  initial begin
+    real h;
+    wait (cfg_done);
+    forever begin
+      repeat (4) @(posedge core_clk);
+      if (!model_on) continue;
+      h = now_cyc() - 20.0;
+      if (acc_active && acc_t_req - 1.0 < h) h = acc_t_req - 1.0;
+      if (core_in_reset && core_assert_t - 1.0 < h) h = core_assert_t - 1.0;
+      if (rx_in_reset && rx_assert_t - 1.0 < h) h = rx_assert_t - 1.0;
+      if ((xoff === 1'b1 || now_cyc() < xoff_fall_t + 40.0) && xoff_rise_t - 8.0 < h) h = xoff_rise_t - 8.0;
+      for (int l = 0; l < 8; l++) if (rx_stop[l] && stop_t[l] - 1.0 < h) h = stop_t[l] - 1.0;
+      m.advance(h);
+    end
+  end
+
+  task automatic stop_lane_clock(int lane);
+    unprotect_near();
+    rx_stop[lane] = 1;
+    wait (rx_stopped[lane]);
+    stop_t[lane] = rx_fall_t[lane];
+    m.add_fifo_window(1 << lane, stop_t[lane], INF, 1);
+  endtask
+
+  task automatic start_lane_clock(int lane, int ref_lane);
+    int drop = beats_done[ref_lane] - beats_done[lane];
+    // keep the lane's place in the round schedule
+    repeat (drop) if (lane_q[lane].size() > 0) void'(lane_q[lane].pop_front());
+    beats_done[lane] += drop;
+    m.set_fifo_release(1 << lane, now_cyc());
+    unprotect_near();
+    rx_stop[lane] = 0;
+  endtask
+
+  // bring-up common to every run
+
+  task automatic initial_resets(bit minimum);
+    real t_core;
+    real t_rx;
+    real t_reg;
+    core_rst_n = 0;
+    rx_rst_n = 0;
+    reg_rst_n = 0;
+    core_in_reset = 1;
+    rx_in_reset = 1;
+    core_assert_t = 0.0;
+    rx_assert_t = 0.0;
+    m.add_core_reset(0.0);
+    m.add_fifo_window(8'hFF, 0.0, INF, 0);
+    t_core = minimum ? 100.0 : 100.0 + rng.range(0, 60);
+    t_rx = minimum ? 20.0 : 20.0 + rng.range(0, 90);
+    t_reg = minimum ? 60.0 : 60.0 + rng.range(0, 60);
+    fork
+      begin
+        #(t_core);
+        core_rst_n = 1;
+        m.core_reset_release(now_cyc());
+        core_in_reset = 0;
+      end
+      begin
+        #(t_rx);
+        rx_rst_n = 1;
+        m.set_fifo_release(8'hFF, now_cyc());
+        rx_in_reset = 0;
+      end
+      begin
+        #(t_reg);
+        reg_rst_n = 1;
+      end
+    join
+    cycles(8);
+  endtask
+
+  task automatic read_id();
+    bit [31:0] id;
+    reg_read(12'h000, id);
+    if (id[31:16] != 16'hC05A || id[15:0] < 768 || id[15:0] > 1024 || id[5:0] != 0) begin
+      fail($sformatf("ID reads %08h", id));
+      id = 32'hC05A_0400;
+    end
+    n = id[15:0];
+    f = n / 64;
+    rpl = n / 8;
+    npay = n / 16;
+    m.configure(n);
+  endtask
+
+  // the slots opened by a reset or ROUND write hold no lane, so four far
+  // records start the timers, the empty round T leaves and T jumps two ahead
+  task automatic primer(int t_count);
+    int lane = first_lane(run_lanes, 0);
+    beat_t b;
+    for (int k = 0; k < 4; k++) begin
+      b.frame = 1;
+      b.data = make_record(0, k % f, t_count + 2, 0);
+      b.round = -1;
+      b.guar = 0;
+      lane_q[lane].push_back(b);
+    end
+    wait_done(t_count);
+    cycles(12);
+  endtask
+
+  task automatic bring_up(int first_count, bit write_round, bit prog);
+    if (prog) program_maps(run_lanes);
+    if (write_round) reg_write(12'h002, first_count);
+    reg_write(12'h001, {22'h0, 2'b11, run_lanes});
+    primer(first_count);
+  endtask
+
+  function automatic void random_offsets(ref int offsets[8], input int spread);
+    for (int l = 0; l < 8; l++) offsets[l] = rng.range(0, spread);
+  endfunction
+
+  // background register traffic: reads of every kind and writes that
+  // change nothing the traffic depends on
+  task automatic reg_traffic();
+    bit [31:0] d;
+    while (reg_traffic_on) begin
+      int pick = rng.below(12);
+      case (pick)
+        0: reg_read(12'h000, d);
+        1: reg_read(12'h001, d);
+        2: reg_read(12'h002, d);
+        3: reg_read(12'h003, d);
+        4: reg_read(12'h004, d);
+        5: reg_read(12'h010 + rng.below(5), d);
+        6, 7: reg_read(12'h800 + {5'(last_done_count - rng.below(3)), 6'(rng.below(npay))}, d);
+        8: reg_write(12'h003, {16'h0, 8'(m.default_skew()), 8'(m.default_timeout())});
+        9: reg_read(12'h005 + rng.below(8), d);
+        10: reg_write(12'h001, {22'h0, 2'b11, run_lanes});
+        default: reg_read(12'h200 + rng.below(512), d);
+      endcase
+    end
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int offsets[8];
+    bit [31:0] d;
+    int spread = n / 16 - 7 - 3;
+    drift_on = 1;
+    idle_noise = 1;
+    run_lanes = 8'hFF;
+    traffic_lanes = 8'hFF;
+    make_map();
+    bring_up(0, 0, 1);
+    random_offsets(offsets, spread);
+    offsets[rng.below(8)] = 0;
+    offsets[rng.below(8)] = spread;
+    start_traffic(2, offsets);
+    reg_traffic_on = 1;
+    fork reg_traffic(); join_none
+    run_rounds(16);
+    reg_traffic_on = 0;
+    stop_traffic();
+    wait_quiet(60);
+    for (int k = 0; k < 5; k++) reg_read(12'h010 + k, d);
+    reg_read(12'h004, d);
+  endtask
+
+  task automatic run_xoff();
+    int offsets[8];
+    int c;
+    run_lanes = 8'b1010_0101;
+    traffic_lanes = 8'hFF;
+    make_map();
+    bring_up(0, 0, 1);
+    random_offsets(offsets, 3);
+    start_traffic(2, offsets);
+
+    // short pauses while rounds are sent
+    for (c = 2; c < 5; c++) begin
+      wait_header(c);
+      repeat (3) begin
+        cycles(rng.range(2, 14));
+        xoff_high(rng.range(1, 10));
+      end
+    end
+
+    // one pause of N/16 - 7 - S cycles: nothing may be lost
+    wait_header(5);
+    cycles(8);
+    xoff_high(n / 16 - 7 - 4 - 1);
+
+    // a pause far beyond the bound; rounds that arrive meanwhile may go
+    wait_header(7);
+    cycles(10);
+    for (int k = 9; k < 16; k++) unprot[k] = 1;
+    xoff_high(4 * rpl);
+    wait_rounds_out(3);
+    run_rounds(6);
+    stop_traffic();
+    wait_quiet(300);
+  endtask
+
+  task automatic run_resets();
+    int offsets[8];
+    bit [31:0] d;
+    run_lanes = 8'b0101_1010;
+    traffic_lanes = 8'hFF;
+    make_map();
+    bring_up(0, 0, 1);
+    random_offsets(offsets, 4);
+    start_traffic(2, offsets);
+
+    // lane reset alone, mid-round, then an access in the next reg_clk cycle
+    wait_header(3);
+    cycles(rng.range(10, 60));
+    rx_reset_pulse(20.0 + rng.range(0, 20));
+    reg_read(12'h010, d);
+    wait_done(6);
+
+    // register port reset alone, cutting a TIMERS write
+    fork
+      begin
+        reg_write(12'h003, {16'h0, 8'(m.default_skew() + 1), 8'(m.default_timeout() + 1)});
+      end
+      begin
+        #(2.5 * reg_ps / 1000.0);
+        reg_reset_pulse(60.0 + rng.range(0, 30));
+      end
+    join
+    reg_read(12'h003, d);
+    wait_done(8);
+
+    // core reset alone, mid-round; the lanes keep sending
+    cycles(rng.range(20, 80));
+    core_reset_pulse(100.0 + rng.range(0, 40));
+    reg_read(12'h001, d);
+    traffic_on = 0;
+    for (int l = 0; l < 8; l++) lane_q[l].delete();
+    reg_write(12'h002, 100);
+    reg_read(12'h002, d);
+    bring_up(100, 0, 0);
+    start_traffic(102, offsets);
+    run_rounds(4);
+    stop_traffic();
+    wait_quiet(300);
+  endtask
+
+  task automatic run_minreset();
+    int offsets[8];
+    bit [31:0] d;
+    int c;
+    run_lanes = 8'b0010_0001;
+    traffic_lanes = 8'b0010_0001;
+    make_map();
+    bring_up(0, 0, 1);
+    random_offsets(offsets, 2);
+    start_traffic(2, offsets);
+    wait_done(3);
+
+    // each alone at its minimum, mid-traffic
+    cycles(rng.range(10, 60));
+    rx_reset_pulse(20.0);
+    reg_read(12'h011, d);
+    wait_done(6);
+    fork
+      reg_read(12'h003, d);
+      begin
+        #(1.5 * reg_ps / 1000.0);
+        reg_reset_pulse(60.0);
+      end
+    join
+    reg_read(12'h003, d);
+
+    // lane reset in each core cycle of a FIFO word crossing
+    for (int k = 0; k < 6; k++) begin
+      c = next_round;
+      wait_header(c - 1);
+      @(posedge rx_fclk[0]);
+      #(k * period_ns + 0.1);
+      rx_reset_pulse(20.0);
+      reg_read(12'h012, d);
+    end
+    wait_done(next_round - 1);
+
+    // register port reset in each reg_clk cycle of an access
+    for (int k = 1; k <= 8; k++) begin
+      reg_access(12'h003, 0, 0, d, k, -1);
+      wait (reg_rst_n);
+      reg_read(12'h003, d);
+    end
+    stop_traffic();
+    wait_quiet(300);
+
+    // core reset at its minimum, alone, in each reg_clk cycle of a map write
+    for (int k = 1; k <= 8; k++) begin
+      bit [31:0] v = {4'h0, 28'(rng.next())};
+      reg_access(12'h200 + 7 * 64 + k, 1, v, d, -1, k);
+      wait (core_rst_n);
+      cycles(4);
+      reg_check(12'h200 + 7 * 64 + k, v);
+      reg_check(12'h001, 32'h300);
+    end
+
+    // all three together at their minimum lengths
+    fork
+      core_reset_pulse(100.0);
+      rx_reset_pulse(20.0);
+      reg_reset_pulse(60.0);
+    join
+    cycles(8);
+    reg_read(12'h001, d);
+    bring_up(40, 1, 0);
+    start_traffic(42, offsets);
+    run_rounds(3);
+    stop_traffic();
+    wait_quiet(300);
+  endtask
+
+  task automatic run_stopclk();
+    int offsets[8];
+    bit [31:0] d;
+    run_lanes = 8'b0100_1001;
+    traffic_lanes = 8'hFF;
+    make_map();
+    bring_up(0, 0, 1);
+    random_offsets(offsets, 3);
+    start_traffic(2, offsets);
+    wait_header(3);
+    cycles(rng.range(10, 50));
+    stop_lane_clock(3);
+    cycles(rng.range(30, 60));
+    rx_reset_pulse(20.0 + rng.range(0, 10));
+    reg_read(12'h013, d);
+    wait_rounds_out(3);
+    start_lane_clock(3, 0);
+    run_rounds(4);
+    stop_traffic();
+    wait_quiet(300);
+  endtask
+
+  task automatic run_errors();
+    int offsets[8];
+    bit [31:0] d;
+    run_lanes = 8'b0000_1111;
+    traffic_lanes = 8'hFF;
+    make_map();
+    // a few disabled entries, and an index past N where N allows
+    for (int k = 0; k < 6; k++) begin
+      int fl = rng.below(8);
+      int t = rng.below(f);
+      bit [13:0] e = get_entry(k % 4, fl, t);
+      e[11] = 0;
+      set_entry(k % 4, fl, t, e);
+    end
+    if (n < 1024) begin
+      bit [13:0] e = get_entry(1, 2, 3);
+      e[9:0] = 1023;
+      set_entry(1, 2, 3, e);
+    end
+    bring_up(0, 0, 1);
+    random_offsets(offsets, 3);
+    mods[3] = M_PARITY;
+    mods[4] = M_STATE3;
+    mods[5] = M_DUP;
+    mods[6] = M_DUPSHORT;
+    mods[7] = M_STRAY | M_STATE3;
+    mods[9] = M_PARITY | M_DUP;
+    start_traffic(2, offsets);
+
+    // a record of a round that is being sent
+    wait_header(8);
+    cycles(6);
+    begin
+      beat_t b;
+      b.frame = 1;
+      b.data = make_record(2, 3 % f, 8, 1);
+      b.round = -1;
+      b.guar = 0;
+      lane_q[0].push_front(b);
+    end
+
+    // a shorter SKEW_TIMEOUT for the short rounds that follow
+    wait_done(7);
+    reg_write(12'h003, {16'h0, 8'(m.default_skew() - 12), 8'(m.default_timeout())});
+
+    // type enables off for X, then back on
+    wait_done(10);
+    reg_write(12'h001, {22'h0, 2'b01, run_lanes});
+    wait_done(12);
+    reg_write(12'h001, {22'h0, 2'b10, run_lanes});
+    wait_done(14);
+    reg_write(12'h001, {22'h0, 2'b11, run_lanes});
+    run_rounds(2);
+    stop_traffic();
+    wait_quiet(300);
+    for (int k = 0; k < 5; k++) reg_read(12'h010 + k, d);
+    reg_write(12'h010, 0);
+    reg_write(12'h014, 32'hFFFF_FFFF);
+    reg_check(12'h010, 0);
+    reg_check(12'h014, 0);
+  endtask
+
+  task automatic run_missing();
+    int offsets[8];
+    bit [31:0] d;
+    run_lanes = 8'b0011_1100;
+    traffic_lanes = 8'hFF;
+    make_map();
+    bring_up(0, 0, 1);
+    random_offsets(offsets, 3);
+    // one round missing, later two in a row
+    mods[4] = M_MISSING;
+    mods[7] = M_MISSING;
+    mods[8] = M_MISSING;
+    unprot[9] = 1;
+    unprot[10] = 1;
+    start_traffic(2, offsets);
+
+    // round 12 held under xoff while 13 fills its slot, 14 overruns and
+    // 15 is believed; 13 must still leave as 13
+    wait_header(12, 6000);
+    cycles(20);
+    for (int k = 14; k < 20; k++) unprot[k] = 1;
+    fork
+      xoff_high(2 * rpl + 40);
+    join_none
+    wait (xoff === 1'b1);
+    wait (xoff === 1'b0);
+    wait_done(13, 6000);
+    run_rounds(5);
+
+    // a round that stops half way, with nothing after it, closed by a shorter TIMEOUT
+    reg_write(12'h003, {16'h0, 8'(m.default_skew()), 8'(m.default_timeout() - 40)});
+    reg_read(12'h003, d);
+    mods[next_round] = M_STOPHALF;
+    unprot[next_round] = 1;
+    run_rounds(1);
+    stop_traffic();
+    wait_quiet(700);
+  endtask
+
+  task automatic run_tagwrap();
+    int offsets[8];
+    bit [31:0] d;
+    int c0 = 24'hFFFFF9;
+    run_lanes = 8'b1100_0011;
+    traffic_lanes = 8'hFF;
+    make_map();
+    mods[(c0 + 3) & 24'hFFFFFF] = M_FAR1;
+    mods[(c0 + 5) & 24'hFFFFFF] = M_FAR3;
+    mods[(c0 + 7) & 24'hFFFFFF] = M_FAR4;
+    unprot[(c0 + 7) & 24'hFFFFFF] = 1;
+    unprot[(c0 + 8) & 24'hFFFFFF] = 1;
+    program_maps(run_lanes);
+    bring_up(c0, 1, 0);
+    random_offsets(offsets, 3);
+    start_traffic(c0 + 2, offsets);
+    run_rounds(10);
+    stop_traffic();
+    wait_quiet(300);
+    reg_read(12'h002, d);
+  endtask
+
+  task automatic run_disable();
+    int offsets[8];
+    bit [31:0] d;
+    int c;
+    run_lanes = 8'b0011_0011;
+    traffic_lanes = 8'hFF;
+    make_map();
+    bring_up(0, 0, 1);
+    random_offsets(offsets, 3);
+    start_traffic(2, offsets);
+    wait_done(3);
+    cycles(rng.range(20, 90));
+
+    // lane 4 out, its map rewritten, lane 4 back in
+    reg_write(12'h001, {22'h0, 2'b11, run_lanes & ~8'h10});
+    reg_write(12'h200 + 4 * 64 + 1, 0);
+    for (int k = 0; k < 4; k++) begin
+      int fl = rng.below(8);
+      int t1 = rng.below(f);
+      int t2 = rng.below(f);
+      bit [13:0] e1 = get_entry(4, fl, t1);
+      bit [13:0] e2 = get_entry(4, fl, t2);
+      set_entry(4, fl, t1, e2);
+      set_entry(4, fl, t2, e1);
+      reg_write(12'h200 + 4 * 64 + fl * 8 + t1 / 2, {4'h0, map_img[4][fl * 8 + t1 / 2]});
+      reg_write(12'h200 + 4 * 64 + fl * 8 + t2 / 2, {4'h0, map_img[4][fl * 8 + t2 / 2]});
+    end
+    reg_write(12'h200 + 4 * 64 + 1, {4'h0, map_img[4][1]});
+    reg_read(12'h200 + 4 * 64 + 1, d);
+    c = next_round;
+    wait_done(c - 1, 6000);
+    wait_done(c, 6000);
+    begin
+      int dly = 4;
+      void'($value$plusargs("enable_delay=%d", dly));
+      cycles(dly);
+    end
+    reg_write(12'h001, {22'h0, 2'b11, run_lanes});
+    run_rounds(4);
+    stop_traffic();
+    wait_quiet(300);
+  endtask
+
+  task automatic run_collide();
+    int offsets[8];
+    bit [13:0] e;
+    run_lanes = 8'b0000_0110;
+    traffic_lanes = 8'b0000_0110;
+    m.group_of_lane[2] = m.group_of_lane[1];
+    make_map();
+    // same beat on both lanes, one lane twice, and ten beats apart
+    for (int k = 0; k < 10; k++) begin
+      int la = 1;
+      int lb = (k >= 4 && k < 6) ? 1 : 2;
+      int ia = k * 7 + 1;
+      int ib = (lb == 1) ? k * 7 + 50 : k * 9 + 3;
+      pair_lane_a.push_back(la);
+      pair_idx_a.push_back(ia);
+      pair_lane_b.push_back(lb);
+      pair_idx_b.push_back(ib);
+      pair_shift.push_back(k >= 6 ? 10 : 0);
+      e = get_entry(la, ia / f, ia % f);
+      e[11] = 1;
+      set_entry(lb, ib / f, ib % f, e);
+    end
+    collide_mode = 1;
+    bring_up(0, 0, 1);
+    for (int l = 0; l < 8; l++) offsets[l] = 0;
+    start_traffic(2, offsets);
+    run_rounds(6);
+    stop_traffic();
+    wait_quiet(300);
+  endtask
+
+  task automatic run_access();
+    int offsets[8];
+    bit [31:0] d;
+    int c;
+    int s_bound = n / 16 - 7;
+    run_lanes = 8'b1000_0001;
+    traffic_lanes = 8'b1000_0001;
+    make_map();
+    bring_up(0, 0, 1);
+
+    // refused accesses and status
+    reg_write(12'h200 + 5, 32'h0123_4567);
+    reg_check(12'h200 + 5, 0);
+    reg_check(12'h004, 32'h1);
+    reg_write(12'h004, 32'h1);
+    reg_check(12'h004, 0);
+    reg_write(12'h002, 77);
+    reg_check(12'h004, 32'h2);
+    reg_write(12'h000, 1);
+    reg_write(12'h8C3, 1);
+    reg_check(12'h004, 32'h6);
+    reg_write(12'h004, 32'h4);
+    reg_check(12'h004, 32'h2);
+    reg_write(12'h004, 32'hFFFF_FFFF);
+    reg_check(12'h004, 0);
+    reg_write(12'h005, 32'hFFFF_FFFF);
+    reg_check(12'h005, 0);
+    reg_check(12'h100, 0);
+    reg_check(12'h400, 0);
+    reg_check(12'h7FF, 0);
+    reg_check(12'h000, 32'hC05A_0000 + n);
+
+    // lanes at the skew bound, xoff low
+    for (int l = 0; l < 8; l++) offsets[l] = 0;
+    offsets[7] = s_bound;
+    start_traffic(2, offsets, 1);
+    run_rounds(4);
+    stop_traffic();
+    wait_quiet(400);
+
+    // skew and xoff sharing the bound
+    offsets[7] = s_bound - 24;
+    c = next_round;
+    start_traffic(c, offsets, 1);
+    for (int k = 0; k < 4; k++) begin
+      wait_header(c + k);
+      cycles(6);
+      xoff_high(24);
+    end
+    traffic_end = (c + 4) & 24'hFFFFFF;
+    stop_traffic();
+    wait_quiet(400);
+
+    // history of the last rounds
+    for (int k = 0; k < 12; k++) begin
+      int r = (c + 3 - k % 3) & 31;
+      reg_read(12'h800 + r * 64 + ((k < 3) ? 0 : (k < 6) ? npay - 1 : rng.below(npay)), d);
+    end
+
+    // drop counters clear on a write
+    c = next_round;
+    for (int k = 0; k < 3; k++) begin
+      beat_t b;
+      b.frame = 1;
+      b.data = make_record(k, 0, c + 20, 0);
+      b.round = -1;
+      b.guar = 0;
+      lane_q[0].push_back(b);
+    end
+    cycles(30);
+    reg_read(12'h011, d);
+    reg_write(12'h011, 5);
+    reg_check(12'h011, 0);
+
+    // ROUND refused while a round is being sent, then performed when quiet
+    begin
+      beat_t b;
+      for (int k = 0; k < 4; k++) begin
+        b.frame = 1;
+        b.data = make_record(0, k, c + 2, 0);
+        b.round = -1;
+        b.guar = 0;
+        lane_q[0].push_back(b);
+      end
+    end
+    wait_header(c);
+    fork
+      xoff_high(300);
+      begin
+        cycles(8);
+        reg_write(12'h001, {22'h0, 2'b11, 8'h00});
+        reg_write(12'h002, 32'h0012_3456);
+        reg_check(12'h004, 32'h2);
+        reg_write(12'h004, 32'h2);
+      end
+    join
+    wait_quiet(200);
+    reg_write(12'h002, 32'h0012_3456);
+    reg_check(12'h002, 32'h0012_3456);
+    reg_check(12'h004, 0);
+  endtask
+
+  // top level
+
+  initial begin
+    xoff = 0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    core_rst_n = 0;
+    rx_rst_n = 0;
+    reg_rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    for (int l = 0; l < 8; l++) begin
+      rx_stop[l] = 0;
+      rx_stopped[l] = 0;
+      rx_fall_t[l] = 0.0;
+      rx_drift_ps[l] = 0;
+      beats_done[l] = 0;
+      stop_t[l] = 0.0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("verbose=%d", verbose));
+    begin
+      int core_ps;
+      core_ps = $rtoi(period_ns * 1000.0 + 0.5);
+      core_hi_ps = core_ps / 2;
+      core_lo_ps = core_ps - core_hi_ps;
+      // the rx clocks run at exactly half the core rate
+      rx_half_ps = core_ps;
+    end
+    rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
+    for (int l = 0; l < 8; l++) begin
+      lane_rng[l] = new(rng.next() + 64'(l));
+      rx_phase_ps[l] = rng.range(0, 2 * rx_half_ps - 1);
+    end
+    if (test_name == "collide") rx_phase_ps[2] = rx_phase_ps[1];
+    if (test_name == "access") begin
+      // lane 7 trails lane 0 by most of a beat
+      rx_phase_ps[0] = 100;
+      rx_phase_ps[7] = 100 + rx_half_ps - 120;
+    end
+    reg_ps = (test_name == "workload") ? 20000 : 4000;
+    reg_phase_ps = rng.range(0, reg_ps - 1);
+    m = new();
+    m.period = period_ns;
+    m.verbose = verbose;
+    model_on = 1;
+    cfg_done = 1;
+    $display("corona_sag_tb: test %s seed %0d core period %0d ps reg_clk %0d ps", test_name,
+             seed, core_hi_ps + core_lo_ps, reg_ps);
+
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail("watchdog: the run did not finish");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    initial_resets(test_name == "minreset");
+    read_id();
+    for (int l = 0; l < 8; l++) m.group_of_lane[l] = l;
+    case (test_name)
+      "workload": run_workload();
+      "xoff": run_xoff();
+      "resets": run_resets();
+      "minreset": run_minreset();
+      "stopclk": run_stopclk();
+      "errors": run_errors();
+      "missing": run_missing();
+      "tagwrap": run_tagwrap();
+      "disable": run_disable();
+      "collide": run_collide();
+      "access": run_access();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int in_cycles;
+    cycles(40);
+    m.advance(now_cyc() - 20.0);
+    m.advance(now_cyc() - 1.0);
+
+    // cycles per round at the rx pins, from the first record of each round on each lane
+    in_cycles = 0;
+    foreach (first_rec_t[key]) begin
+      longint nxt = key + 8;
+      if (first_rec_t.exists(nxt)) begin
+        int d = $rtoi(first_rec_t[nxt] - first_rec_t[key] + 0.5);
+        if (d > in_cycles) in_cycles = d;
+      end
+    end
+
+    m.final_check(now_cyc());
+    // largest phase difference between enabled lanes, at the first record of each round
+    begin
+      real skew = 0.0;
+      int rounds_seen[int];
+      foreach (first_rec_t[key]) rounds_seen[int'(key / 8)] = 1;
+      foreach (rounds_seen[c]) begin
+        real lo = 1.0e30;
+        real hi = -1.0e30;
+        int lanes = 0;
+        for (int l = 0; l < 8; l++) begin
+          longint key = longint'(c) * 8 + l;
+          if (!run_lanes[l] || !first_rec_t.exists(key)) continue;
+          lanes++;
+          if (first_rec_t[key] < lo) lo = first_rec_t[key];
+          if (first_rec_t[key] > hi) hi = first_rec_t[key];
+        end
+        if (lanes == $countones(run_lanes) && hi - lo > skew && mods.exists(c) == 0) skew = hi - lo;
+      end
+      $display("lane skew %0.2f core cycles at most", skew);
+    end
+    if (m.items.size() > 0) begin
+      int unsettled = 0;
+      foreach (m.items[i]) if (m.items[i].kind != IT_REC) unsettled++;
+      if (unsettled > 0) fail($sformatf("%0d model items left unsettled at the end", unsettled));
+    end
+    $display("summary: %0d rounds compared, %0d closed by count, %0d register reads checked, %0d accesses, %0d jumps, %0d uncertain records",
+             m.rounds_compared, m.rounds_by_count, m.reads_checked, acc_count, m.jumps_seen, m.maybe_records);
+    if (m.rounds_compared == 0) fail("no round was compared");
+    if (test_name == "workload") begin
+      $display("FIGURE stabilizers %0d", n);
+      $display("FIGURE round_in_cycles %0d", in_cycles);
+      $display("FIGURE round_out_cycles %0d", round_out_max);
+      $display("FIGURE lost_records %0d", m.lost_records + m.guaranteed_lost);
+      if (acc_time_max > 0.0) $display("register access took at most %0.1f reg_clk cycles", acc_time_max);
+    end
+    if (m.rounds_by_count > 0) $display("FIGURE latency_cycles %0d", m.latency_max);
+    if (errors + m.errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d bench errors, %0d model errors", errors, m.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+endmodule
