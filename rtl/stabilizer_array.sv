@@ -25,6 +25,8 @@ module stabilizer_array #(
   logic [31:0] previous_outcome [ROWS];
   logic [31:0] previous_outcome_next [ROWS];
   logic [ROWS-1:0] read_hit;
+  logic [1:0]  read_entry [32];
+  logic [31:0] read_previous;
 
   // row selects per slot and lane
   always_comb begin
@@ -111,11 +113,23 @@ module stabilizer_array #(
   end
 
   // row read
+  // a select over the rows that exist, because read_row can name rows past the array below 1,024
+  always_comb begin
+    read_entry = '{default: 2'b00};
+    read_previous = 32'd0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (read_row == row[4:0]) begin
+        read_entry = slot_entry[read_slot][row];
+        read_previous = previous_outcome[row];
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (read_valid) begin
       for (int column = 0; column < 32; column++) begin
-        row_event[column] <= slot_entry[read_slot][read_row][column][0] & (slot_entry[read_slot][read_row][column][1] ^ previous_outcome[read_row][column]);
-        row_leak[column] <= slot_entry[read_slot][read_row][column][1] & ~slot_entry[read_slot][read_row][column][0];
+        row_event[column] <= read_entry[column][0] & (read_entry[column][1] ^ read_previous[column]);
+        row_leak[column] <= read_entry[column][1] & ~read_entry[column][0];
       end
     end
   end
