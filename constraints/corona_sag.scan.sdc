@@ -1,0 +1,12 @@
+# functional mode, read after the scan chains are stitched
+
+# scan inputs of the scan flops
+# the timer applies the setup and hold checks of SI on the ASAP7 scan flops whatever SE holds, so every chain
+# hop would be timed as a functional path although scan_en is 0 by case analysis in this mode. the paths are
+# false because the equivalence check of the placed, stitched netlist with the RTL, with scan_en held at 0,
+# proves that no SI value reaches a register or an output (make equivalence). a hop can join two clocks, such as
+# reg_clk and a lane clock, which have no period in common, so each SI path keeps a bound of one core_clk period
+# in place of its setup check, and its hold check is dropped.
+set scan_inputs [get_pins -hierarchical */SI]
+set_max_delay 888.9 -ignore_clock_latency -to $scan_inputs
+set_false_path -hold -to $scan_inputs
