@@ -1,0 +1,69 @@
+TOP = corona_sag
+THREADS = 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+FUNC_SDC = constraints/$(TOP).func.sdc
+SHIFT_SDC = constraints/$(TOP).shift.sdc
+SCAN_SDC = constraints/$(TOP).scan.sdc
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+
+# empty builds the size that the RTL gives
+STABILIZERS ?=
+
+# the specification's share of SLVT cells
+SLVT_LIMIT_PCT = 32
+
+.DEFAULT_GOAL := synth
+.PHONY: synth equivalence early signoff-ci FORCE
+FORCE:
+
+# content stamps
+# $(call stamp,FILES,WORDS) rewrites the stamp only when the content of its files or its words change, so a step
+# that depends on it is redone for a change of content and not for a newer date
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+include tools/tools.mk
+-include flow/layout.mk
+-include model/model.mk
+
+# the last netlist and layout of the flow
+LAYOUT_PLACED_NETLIST ?= build/layout/$(TOP).placed.v
+LAYOUT_PLACED_DEF ?= build/layout/$(TOP).placed.def
+ifneq ($(wildcard flow/layout.mk),)
+EQUIV_NETLIST ?= $(LAYOUT_PLACED_NETLIST)
+EARLY_INPUT ?= $(LAYOUT_PLACED_DEF)
+else
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+endif
+
+# synthesis
+synth: $(SYNTH_UNITS) $(SYNTH_DIR)/slvt.txt
+
+$(SYNTH_DIR)/slvt.txt: $(SYNTH_NETLIST) scripts/slvt_share.tcl
+	tclsh scripts/slvt_share.tcl $(SYNTH_NETLIST) $(SLVT_LIMIT_PCT) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# equivalence of the last netlist with the RTL
+equivalence: $(EQUIV_PASSED)
+
+$(EQUIV_PASSED): $(EQUIV_NETLIST)
+
+# constraints and taps before routing
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+# landing checks of the bench through sign-off
+# mutants join once every run of the bench passes
+SIGNOFF_CI_CHECKS = lock,design,bench
+SIGNOFF_CORES = 8
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff-ci

@@ -1,0 +1,136 @@
+LAYOUT_DIR = build/layout
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC ?= $(FUNC_SDC)
+LAYOUT_SCAN_SDC ?= $(SCAN_SDC)
+LAYOUT_SHIFT_SDC ?= $(SHIFT_SDC)
+LAYOUT_LIMITS = signoff/$(TOP).limits.toml
+LAYOUT_IMAGE = doc/images/$(TOP)_placed.png
+LAYOUT_THREADS = 8
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+LAYOUT_FLOORPLAN_DEF = $(LAYOUT_DIR)/$(TOP).floorplan.def
+LAYOUT_PLACED_ODB = $(LAYOUT_DIR)/$(TOP).placed.odb
+LAYOUT_PLACED_DEF = $(LAYOUT_DIR)/$(TOP).placed.def
+LAYOUT_PLACED_NETLIST = $(LAYOUT_DIR)/$(TOP).placed.v
+
+.PHONY: floorplan place picture check_floorplan check_floorplan_bad_input check_endpoints_bad_input
+
+floorplan: $(LAYOUT_DIR)/5_scan.odb
+place: $(LAYOUT_PLACED_ODB) $(LAYOUT_DIR)/reports/shift_wns.txt $(LAYOUT_DIR)/reports/slvt.txt
+picture: $(LAYOUT_IMAGE)
+
+layout_env = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
+    SDC=$(abspath $(LAYOUT_SDC)) SCAN_SDC=$(abspath $(LAYOUT_SCAN_SDC)) SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) \
+    LIMITS=$(abspath $(LAYOUT_LIMITS)) LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+# a stage depends on the shared part of flow/settings.tcl and on its own part, so a changed setting
+# restarts the flow from the stage that reads it
+settings_part = $(shell awk -v part=$(1) '/^\# [a-z]+$$/ { label = $$2 } \
+    label == "" || label == "libraries" || label == part' flow/settings.tcl | sha256sum)
+
+define layout_stage
+@mkdir -p $(LAYOUT_DIR)/logs
+$(layout_env) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+    || { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
+endef
+
+# stages
+$(LAYOUT_DIR)/floorplan.sha256: FORCE $(LAYOUT_NETLIST)
+	$(call stamp,flow/floorplan.tcl flow/libraries.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC),$(shell $(PNR) -version) $(call settings_part,floorplan))
+
+$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_FLOORPLAN_DEF) &: $(LAYOUT_DIR)/floorplan.sha256
+	rm -f $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_FLOORPLAN_DEF)
+	$(call layout_stage,floorplan)
+
+$(LAYOUT_DIR)/pins.sha256: FORCE
+	$(call stamp,flow/pins.tcl,$(call settings_part,pins) $(call settings_part,macros))
+
+$(LAYOUT_DIR)/2_pins.odb: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/pins.sha256
+	rm -f $@
+	$(call layout_stage,pins)
+
+$(LAYOUT_DIR)/macros.sha256: FORCE
+	$(call stamp,flow/macros.tcl,$(call settings_part,macros))
+
+$(LAYOUT_DIR)/3_macros.odb: $(LAYOUT_DIR)/2_pins.odb $(LAYOUT_DIR)/macros.sha256
+	rm -f $@
+	$(call layout_stage,macros)
+
+$(LAYOUT_DIR)/pdn.sha256: FORCE
+	$(call stamp,flow/pdn.tcl,$(call settings_part,power))
+
+$(LAYOUT_DIR)/4_pdn.odb: $(LAYOUT_DIR)/3_macros.odb $(LAYOUT_DIR)/pdn.sha256
+	rm -f $@
+	$(call layout_stage,pdn)
+
+$(LAYOUT_DIR)/scan.sha256: FORCE
+	$(call stamp,flow/scan.tcl,$(call settings_part,scan))
+
+$(LAYOUT_DIR)/5_scan.odb: $(LAYOUT_DIR)/4_pdn.odb $(LAYOUT_DIR)/scan.sha256
+	rm -f $@
+	$(call layout_stage,scan)
+
+place_inputs = flow/place.tcl flow/place_checks.tcl flow/scan_chains.tcl $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
+    $(LAYOUT_LIMITS)
+
+place_settings = $(foreach part,scan power placement zones,$(call settings_part,$(part)))
+
+$(LAYOUT_DIR)/place.sha256: FORCE
+	$(call stamp,$(place_inputs),$(place_settings))
+
+$(LAYOUT_PLACED_ODB) $(LAYOUT_PLACED_DEF) $(LAYOUT_PLACED_NETLIST) &: $(LAYOUT_DIR)/5_scan.odb $(LAYOUT_DIR)/place.sha256
+	rm -f $(LAYOUT_PLACED_ODB) $(LAYOUT_PLACED_DEF) $(LAYOUT_PLACED_NETLIST)
+	$(call layout_stage,place)
+	cat $(LAYOUT_DIR)/reports/place_wns.txt $(LAYOUT_DIR)/reports/place_tns.txt $(LAYOUT_DIR)/reports/place_hold.txt
+
+# share of SLVT cells after the repairs, which change the Vt of cells
+$(LAYOUT_DIR)/reports/slvt.txt: $(LAYOUT_PLACED_NETLIST) scripts/slvt_share.tcl
+	tclsh scripts/slvt_share.tcl $(LAYOUT_PLACED_NETLIST) $(SLVT_LIMIT_PCT) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# shift mode on the placed layout
+$(LAYOUT_DIR)/reports/shift_wns.txt: $(LAYOUT_PLACED_ODB) flow/shift_timing.tcl $(LAYOUT_SHIFT_SDC)
+	rm -f $@
+	$(call layout_stage,shift_timing)
+	cat $@ $(LAYOUT_DIR)/reports/shift_tns.txt $(LAYOUT_DIR)/reports/shift_hold.txt
+
+# picture, drawn by OpenROAD from the DEF with the larger units highlighted, and kept under 300 KB
+$(LAYOUT_IMAGE): $(LAYOUT_PLACED_DEF) flow/picture.tcl scripts/small_png.py
+	@mkdir -p $(@D) $(LAYOUT_DIR)/logs
+	rm -f $(LAYOUT_DIR)/picture.ppm
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(LAYOUT_PLACED_DEF)) IMAGE=$(abspath $(LAYOUT_DIR)/picture.ppm) \
+	    IMAGE_WIDTH=800 LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) $(OPENROAD) -exit flow/picture.tcl \
+	    > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+	$(PYTHON) scripts/small_png.py $(LAYOUT_DIR)/picture.ppm $@ --max-bytes 300000
+
+# floorplan and scan targets
+check_floorplan_arguments = --floorplan-def $(LAYOUT_FLOORPLAN_DEF) --settings flow/settings.tcl \
+    --limits $(LAYOUT_LIMITS)
+
+check_floorplan: $(LAYOUT_FLOORPLAN_DEF) $(LAYOUT_PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(check_floorplan_arguments) --placed-def $(LAYOUT_PLACED_DEF)
+
+# the same check on a copy with rx0_data[0] moved to the east edge must fail on the pin sides
+check_floorplan_bad_input: $(LAYOUT_FLOORPLAN_DEF) $(LAYOUT_PLACED_DEF)
+	awk '/^DIEAREA/ { east = $$7 } /^    - rx0_data\[0\] / { moving = 1 } \
+	    moving && /PLACED|FIXED/ { sub(/(PLACED|FIXED) \( [0-9]+ [0-9]+ \) N/, "FIXED ( " east " 50000 ) W"); moving = 0 } \
+	    { print }' $(LAYOUT_PLACED_DEF) > $(LAYOUT_DIR)/damaged.def
+	! cmp -s $(LAYOUT_DIR)/damaged.def $(LAYOUT_PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(check_floorplan_arguments) --placed-def $(LAYOUT_DIR)/damaged.def \
+	    > $(LAYOUT_DIR)/damaged.txt; test $$? -eq 1
+	grep '^FAIL  no pins east, west or inside' $(LAYOUT_DIR)/damaged.txt
+
+# the placement checks on a copy of the constraints without the bound on the asynchronous inputs must fail on the
+# first stage of each lane's rx_rst_n synchronizer
+check_endpoints_bad_input: $(LAYOUT_PLACED_ODB)
+	rm -rf $(LAYOUT_DIR)/damaged_reports
+	grep -v '^set_max_delay .* -from $$asynchronous_inputs$$' $(LAYOUT_SDC) > $(LAYOUT_DIR)/damaged.sdc
+	! cmp -s $(LAYOUT_DIR)/damaged.sdc $(LAYOUT_SDC)
+	$(layout_env) SDC=$(abspath $(LAYOUT_DIR)/damaged.sdc) $(PNR) -exit flow/endpoints_bad_input.tcl \
+	    > $(LAYOUT_DIR)/logs/endpoints_bad_input.log 2>&1; test $$? -eq 1
+	grep 'unconstrained endpoints$$' $(LAYOUT_DIR)/logs/endpoints_bad_input.log
+	grep '^unconstrained: ' $(LAYOUT_DIR)/damaged_reports/place_unconstrained.txt
+	grep -q '^unconstrained: g_lane\[0\]\.u_rx_fifo\.u_rx_reset_sync\.chain\[0\]' \
+	    $(LAYOUT_DIR)/damaged_reports/place_unconstrained.txt
