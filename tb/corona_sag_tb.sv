@@ -21,6 +21,8 @@ module corona_sag_tb;
   localparam int M_FAR4 = 128;
   localparam int M_STRAY = 256;
   localparam int M_STOPHALF = 512;
+  localparam int M_HALFLANE = 1024;
+  localparam int M_DUPALL = 2048;
 
   logic [15:0] rx_data [8];
   logic        rx_frame [8];
@@ -138,6 +140,8 @@ module corona_sag_tb;
   bit [7:0] traffic_lanes = 8'hFF;
   bit [7:0] run_lanes = 8'hFF;
   int mods [int];
+  int far_at [int];
+  int short_line [int];
   bit unprot [int];
   bit protect_on = 1;
   bit [27:0] map_img [8][64];
@@ -415,17 +419,17 @@ module corona_sag_tb;
           b.guar = 1;
           list.push_back(b);
         end
-        if ((md & M_PARITY) != 0 && (l == l_first || l == l_second)) begin
+        if ((md & M_PARITY) != 0) begin
           int p = rng.range(4, rpl - 4);
           list[p].data[14] = ~list[p].data[14];
           list[p].guar = 0;
         end
-        if ((md & M_STATE3) != 0 && (l == l_first || l == l_second)) begin
+        if ((md & M_STATE3) != 0) begin
           int p = rng.range(0, rpl - 1);
           list[p].data[3:2] = 2'b11;
           list[p].data[1] = ^list[p].data[15:2];
         end
-        if ((md & M_DUP) != 0 && l == l_first) begin
+        if ((md & M_DUP) != 0) begin
           for (int k = 0; k < 2; k++) begin
             int p = rng.range(0, rpl / 2);
             b = list[p];
@@ -449,12 +453,12 @@ module corona_sag_tb;
             end
           end
         end
-        if ((md & M_FAR1) != 0 && l == l_first) begin
+        if ((md & M_FAR1) != 0) begin
           int p = rng.range(8, rpl - 8);
           list[p].data = retag(list[p].data, tag + 10);
           list[p].guar = 0;
         end
-        if ((md & M_FAR3) != 0 && l == l_second) begin
+        if ((md & M_FAR3) != 0) begin
           int p = rng.range(8, rpl - 8);
           for (int k = 0; k < 3; k++) begin
             list[p + k].data = retag(list[p + k].data, tag + 10);
@@ -469,7 +473,27 @@ module corona_sag_tb;
             list[p + k].guar = 0;
           end
         end
-        if ((md & M_STRAY) != 0 && l == l_first) begin
+        if (short_line.exists(c) && short_line[c] / 8 == l) begin
+          // one record of one feedline left out
+          foreach (list[p]) begin
+            if (list[p].data[15:13] == short_line[c] % 8) begin
+              list[p] = idle_beat(l);
+              break;
+            end
+          end
+        end
+        if (far_at.exists(c) && l == l_first) begin
+          // four extra records late in the round carry a far tag, so T+1 already holds records when T leaves
+          int p = rpl - 12;
+          for (int k = 0; k < 4; k++) begin
+            b = list[p + k];
+            b.data = retag(b.data, tag + far_at[c]);
+            b.round = -1;
+            b.guar = 0;
+            list.insert(p + 4 + k, b);
+          end
+        end
+        if ((md & M_STRAY) != 0) begin
           b.frame = 1;
           b.data = make_record(1, 1, tag - 12, 0);
           b.round = -1;
@@ -481,7 +505,23 @@ module corona_sag_tb;
             list.insert(rng.range(0, rpl - 1), b);
           end
         end
-        if ((md & M_STOPHALF) != 0) begin
+        if ((md & M_DUPALL) != 0) begin
+          // every tone of one feedline sent twice, the copy a few beats after the first
+          int fl = (c + l) % 8;
+          beat_t copies[$];
+          int at[$];
+          foreach (list[p]) begin
+            if (list[p].data[15:13] == fl) begin
+              b = list[p];
+              b.guar = 0;
+              b.data[0] = ~b.data[0];
+              copies.push_back(b);
+              at.push_back(p + 1 + rng.below(4));
+            end
+          end
+          for (int k = copies.size() - 1; k >= 0; k--) list.insert(at[k] < list.size() ? at[k] : list.size(), copies[k]);
+        end
+        if ((md & M_STOPHALF) != 0 || ((md & M_HALFLANE) != 0 && l == l_first)) begin
           for (int p = rpl / 2; p < list.size(); p++) list[p] = idle_beat(l);
         end
       end
@@ -654,6 +694,7 @@ module corona_sag_tb;
       a.rdata = reg_rdata;
       rdata = reg_rdata;
       acc_count++;
+      if (verbose > 1) $display("%0.1f ns: access %03h write %b data %08h", $realtime, addr, we, we ? wdata : reg_rdata);
       if (!a.cut_core && reg_ps >= 20000) begin
         real took = (a.t_ack - a.t_req) * period_ns / (reg_ps / 1000.0) + 0.5;
         if (took > acc_time_max) acc_time_max = took;
@@ -1014,8 +1055,8 @@ module corona_sag_tb;
     m.configure(n);
   endtask
 
-  // the slots opened by a reset or ROUND write hold no lane, so four far
-  // records start the timers, the empty round T leaves and T jumps two ahead
+  // four far records start the timers of the empty slots opened by a reset or
+  // ROUND write, so the empty round T leaves and T jumps two ahead
   task automatic primer(int t_count);
     int lane = first_lane(run_lanes, 0);
     beat_t b;
@@ -1243,7 +1284,7 @@ module corona_sag_tb;
   task automatic run_stopclk();
     int offsets[8];
     bit [31:0] d;
-    run_lanes = 8'b0100_1001;
+    run_lanes = 8'hFF;
     traffic_lanes = 8'hFF;
     make_map();
     bring_up(0, 0, 1);
@@ -1259,22 +1300,79 @@ module corona_sag_tb;
     start_lane_clock(3, 0);
     run_rounds(4);
     stop_traffic();
+    wait_quiet(100);
+    for (int k = 0; k < 5; k++) begin
+      reg_read(12'h010 + k, d);
+      reg_write(12'h010 + k, 0);
+    end
+
+    // every clock stopped a few beats after the last record, twice, one rx_fclk period
+    // apart, so that in one of the stops each FIFO holds an odd word count. The read side
+    // then drains its FIFO and must read none of the older words again.
+    start_traffic(next_round, offsets);
+    run_rounds(2);
+    stop_traffic();
+    cycles(4);
+    stop_clocks(8'hFF);
+    cycles(20);
+    start_clocks(8'hFF);
+    #(period_ns);
+    for (int l = 0; l < 8; l++) rx_stop[l] = 1;
+    stop_clocks(8'hFF);
+    cycles(20);
+    start_clocks(8'hFF);
+    wait_quiet(100);
+    for (int k = 0; k < 5; k++) reg_check(12'h010 + k, 0);
+
+    // every clock stopped through a lane reset, after which each FIFO must restart empty
+    start_traffic(next_round, offsets);
+    run_rounds(2);
+    stop_traffic();
+    cycles(4);
+    stop_clocks(8'hFF);
+    rx_reset_pulse(20.0);
+    cycles(30);
+    start_clocks(8'hFF);
+    cycles(40);
+    start_traffic(next_round, offsets);
+    run_rounds(2);
+    stop_traffic();
     wait_quiet(300);
+    for (int k = 0; k < 5; k++) reg_check(12'h010 + k, 0);
+  endtask
+
+  // all lanes of a mask stop and restart together, keeping their queued beats
+  task automatic stop_clocks(bit [7:0] lanes);
+    unprotect_near();
+    for (int l = 0; l < 8; l++) if (lanes[l]) rx_stop[l] = 1;
+    for (int l = 0; l < 8; l++) if (lanes[l]) begin
+      wait (rx_stopped[l]);
+      stop_t[l] = rx_fall_t[l];
+      m.add_fifo_window(1 << l, stop_t[l], INF, 1);
+    end
+  endtask
+
+  task automatic start_clocks(bit [7:0] lanes);
+    for (int l = 0; l < 8; l++) if (lanes[l]) m.set_fifo_release(1 << l, now_cyc());
+    unprotect_near();
+    for (int l = 0; l < 8; l++) if (lanes[l]) rx_stop[l] = 0;
   endtask
 
   task automatic run_errors();
     int offsets[8];
     bit [31:0] d;
-    run_lanes = 8'b0000_1111;
+    bit [31:0] again;
+    run_lanes = 8'hFF;
     traffic_lanes = 8'hFF;
     make_map();
+
     // a few disabled entries, and an index past N where N allows
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 10; k++) begin
       int fl = rng.below(8);
       int t = rng.below(f);
-      bit [13:0] e = get_entry(k % 4, fl, t);
+      bit [13:0] e = get_entry(k % 8, fl, t);
       e[11] = 0;
-      set_entry(k % 4, fl, t, e);
+      set_entry(k % 8, fl, t, e);
     end
     if (n < 1024) begin
       bit [13:0] e = get_entry(1, 2, 3);
@@ -1284,23 +1382,25 @@ module corona_sag_tb;
     bring_up(0, 0, 1);
     random_offsets(offsets, 3);
     mods[3] = M_PARITY;
-    mods[4] = M_STATE3;
+    mods[4] = M_STATE3 | M_FAR1;
     mods[5] = M_DUP;
     mods[6] = M_DUPSHORT;
     mods[7] = M_STRAY | M_STATE3;
     mods[9] = M_PARITY | M_DUP;
+    mods[15] = M_DUPALL;
+    mods[16] = M_DUPALL;
     start_traffic(2, offsets);
 
-    // a record of a round that is being sent
+    // a record of a round that is being sent, on every lane
     wait_header(8);
     cycles(6);
-    begin
+    for (int l = 0; l < 8; l++) begin
       beat_t b;
       b.frame = 1;
-      b.data = make_record(2, 3 % f, 8, 1);
+      b.data = make_record(l, (l + 3) % f, 8, 1);
       b.round = -1;
       b.guar = 0;
-      lane_q[0].push_front(b);
+      lane_q[l].push_front(b);
     end
 
     // a shorter SKEW_TIMEOUT for the short rounds that follow
@@ -1314,14 +1414,39 @@ module corona_sag_tb;
     reg_write(12'h001, {22'h0, 2'b10, run_lanes});
     wait_done(14);
     reg_write(12'h001, {22'h0, 2'b11, run_lanes});
-    run_rounds(2);
+    run_rounds(4);
     stop_traffic();
     wait_quiet(300);
-    for (int k = 0; k < 5; k++) reg_read(12'h010 + k, d);
+
+    // a read leaves a counter as it is
+    for (int k = 0; k < 5; k++) begin
+      reg_read(12'h010 + k, d);
+      reg_read(12'h010 + k, again);
+      if (again != d) fail($sformatf("counter %03h read %0d, then %0d with no drop between", 12'h010 + k, d, again));
+    end
     reg_write(12'h010, 0);
     reg_write(12'h014, 32'hFFFF_FFFF);
     reg_check(12'h010, 0);
     reg_check(12'h014, 0);
+
+    // stray records on every lane until STRAY_DROPS stops at 0xFFFF, with tones past N/64 or,
+    // where N leaves no such tone, tags behind T
+    for (int l = 0; l < 8; l++) begin
+      for (int k = 0; k < 8300; k++) begin
+        beat_t b;
+        b.frame = 1;
+        if (f < 16) b.data = make_record(k % 8, f + k % (16 - f), next_round - 3, k % 2);
+        else b.data = make_record(k % 8, k % f, next_round - 3 - k % 12, k % 2);
+        b.round = -1;
+        b.guar = 0;
+        lane_q[l].push_back(b);
+      end
+    end
+    stop_traffic();
+    cycles(30);
+    reg_check(12'h011, 32'h0000_FFFF);
+    reg_write(12'h011, 0);
+    reg_check(12'h011, 0);
   endtask
 
   task automatic run_missing();
@@ -1361,13 +1486,26 @@ module corona_sag_tb;
     run_rounds(1);
     stop_traffic();
     wait_quiet(700);
+
+    // each feedline of each lane as the only short one of a round, once in each slot. The
+    // round waits for SKEW_TIMEOUT, shortened here so that it leaves before the round two ahead
+    program_maps(~run_lanes);
+    run_lanes = 8'hFF;
+    reg_write(12'h001, {22'h0, 2'b11, run_lanes});
+    reg_write(12'h003, {16'h0, 8'd20, 8'(m.default_timeout())});
+    for (int k = 0; k < 128; k++) short_line[(next_round + k) & 24'hFFFFFF] = k / 2;
+    start_traffic(next_round, offsets);
+    run_rounds(129);
+    stop_traffic();
+    wait_quiet(300);
   endtask
 
   task automatic run_tagwrap();
     int offsets[8];
     bit [31:0] d;
     int c0 = 24'hFFFFF9;
-    run_lanes = 8'b1100_0011;
+    int t_count;
+    run_lanes = 8'hFF;
     traffic_lanes = 8'hFF;
     make_map();
     mods[(c0 + 3) & 24'hFFFFFF] = M_FAR1;
@@ -1375,6 +1513,10 @@ module corona_sag_tb;
     mods[(c0 + 7) & 24'hFFFFFF] = M_FAR4;
     unprot[(c0 + 7) & 24'hFFFFFF] = 1;
     unprot[(c0 + 8) & 24'hFFFFFF] = 1;
+
+    // the held tag comes nearer as T advances. A nearer tag leaves it held and a further one replaces it.
+    far_at[(c0 + 9) & 24'hFFFFFF] = 6;
+    far_at[(c0 + 10) & 24'hFFFFFF] = 9;
     program_maps(run_lanes);
     bring_up(c0, 1, 0);
     random_offsets(offsets, 3);
@@ -1383,14 +1525,115 @@ module corona_sag_tb;
     stop_traffic();
     wait_quiet(300);
     reg_read(12'h002, d);
+    t_count = d[23:0];
+
+    // a run of far records broken by a stray one is not believed, so the jump that
+    // follows goes to the further of the next two tags and not to T+16
+    far_records(2, t_count + 16, 2);
+    begin
+      beat_t b;
+      b.frame = 1;
+      b.data = make_record(5, 0, t_count - 3, 0);
+      b.round = -1;
+      b.guar = 0;
+      lane_q[2].push_back(b);
+    end
+    far_records(2, t_count + 16, 2);
+    cycles(20);
+    far_trial(t_count, 3, 4, 4, 6, 8, 0);
+
+    // two believed tags at neighbouring distances, one after the other in both orders,
+    // the second from each lane in turn. A short SKEW_TIMEOUT lets each empty round go sooner.
+    reg_write(12'h003, {16'h0, 8'd12, 8'(m.default_timeout())});
+    for (int lane = 0; lane < 8; lane++) begin
+      far_trial(t_count, 2, (lane + 1) % 8, 2, lane, 8, 0);
+      for (int h = 2; h < 16; h++) begin
+        far_trial(t_count, h, (lane + 1) % 8, h + 1, lane, 8, 0);
+        far_trial(t_count, h + 1, (lane + 1) % 8, h, lane, 8, 0);
+      end
+    end
+    reg_write(12'h003, {16'h0, 8'(m.default_skew()), 8'(m.default_timeout())});
+
+    // the second tag with the first, while round T is sent, or while it waits under xoff
+    far_trial(t_count, 16, 2, 16, 6, 8, 0);
+    far_trial(t_count, 5, 1, 9, 6, 0, 0);
+    far_trial(t_count, 12, 7, 7, 2, 0, 0);
+    far_trial(t_count, 16, 3, 2, 4, 55, 0);
+    far_trial(t_count, 2, 5, 16, 0, 55, 0);
+    far_trial(t_count, 4, 6, 11, 1, 70, 1);
+    far_trial(t_count, 14, 0, 6, 7, 70, 1);
+
+    // a held tag survives an advance while still 2 to 16 ahead, and T jumps to it one round later
+    reg_write(12'h003, {16'h0, 8'd12, 8'd40});
+    for (int held = 2; held < 6; held++) held_trial(t_count, held, held % 8);
+    reg_write(12'h003, {16'h0, 8'(m.default_skew()), 8'(m.default_timeout())});
+
+    // long runs that report in every cycle while round T closes and is sent
+    reg_write(12'h003, {16'h0, 8'd12, 8'(m.default_timeout())});
+    far_trial(t_count, 5, 2, 7, 5, 10, 0, 30);
+    far_trial(t_count, 9, 4, 3, 1, 0, 0, 30);
+    far_trial(t_count, 3, 7, 12, 0, 25, 0, 20);
+    far_trial(t_count, 6, 3, 6, 6, 30, 0, 24);
+    reg_write(12'h003, {16'h0, 8'(m.default_skew()), 8'(m.default_timeout())});
+    reg_read(12'h002, d);
+  endtask
+
+  // records of T+1 make T advance by one, and the held tag is then jumped to when T+1
+  // leaves, or dropped when it is no longer 2 ahead
+  task automatic held_trial(ref int t_count, input int held, int lane);
+    for (int k = 0; k < 6; k++) begin
+      beat_t b;
+      b.frame = 1;
+      b.data = make_record(k, (k + held) % f, t_count + 1, k % 2);
+      b.round = -1;
+      b.guar = 0;
+      lane_q[(lane + 3) % 8].push_back(b);
+    end
+    far_records(lane, t_count + held, 4);
+    wait_done(t_count + 1, 3000);
+    t_count = (t_count + ((held > 2) ? held : 2)) & 24'hFFFFFF;
+    if (held == 2) begin
+      // nothing holds the timers of the empty round T now, so it waits for records
+      far_records(lane, t_count + 2, 4);
+      wait_done(t_count, 3000);
+      t_count = (t_count + 2) & 24'hFFFFFF;
+    end
+    cycles(4);
+  endtask
+
+  task automatic far_records(int lane, int tag, int count);
+    for (int k = 0; k < count; k++) begin
+      beat_t b;
+      b.frame = 1;
+      b.data = make_record(k % 8, k % f, tag, k % 2);
+      b.round = -1;
+      b.guar = 0;
+      lane_q[lane].push_back(b);
+    end
+  endtask
+
+  // with both slots empty, a believed far tag starts the timers, the empty round T
+  // closes by SKEW_TIMEOUT and T jumps to the further tag
+  task automatic far_trial(ref int t_count, input int d1, int l1, int d2, int l2, int gap, bit hold, int count = 4);
+    if (hold) fork
+      xoff_high(150);
+    join_none
+    far_records(l1, t_count + d1, count);
+    cycles(gap);
+    far_records(l2, t_count + d2, count);
+    wait_done(t_count, 3000);
+    t_count = (t_count + ((d1 > d2) ? d1 : d2)) & 24'hFFFFFF;
+    cycles(4);
   endtask
 
   task automatic run_disable();
     int offsets[8];
     bit [31:0] d;
     int c;
+    int lane;
     run_lanes = 8'b0011_0011;
     traffic_lanes = 8'hFF;
+    lane = first_lane(run_lanes, 0);
     make_map();
     bring_up(0, 0, 1);
     random_offsets(offsets, 3);
@@ -1398,7 +1641,7 @@ module corona_sag_tb;
     wait_done(3);
     cycles(rng.range(20, 90));
 
-    // lane 4 out, its map rewritten, lane 4 back in
+    // lane 4 out and its map rewritten
     reg_write(12'h001, {22'h0, 2'b11, run_lanes & ~8'h10});
     reg_write(12'h200 + 4 * 64 + 1, 0);
     for (int k = 0; k < 4; k++) begin
@@ -1414,16 +1657,91 @@ module corona_sag_tb;
     end
     reg_write(12'h200 + 4 * 64 + 1, {4'h0, map_img[4][1]});
     reg_read(12'h200 + 4 * 64 + 1, d);
-    c = next_round;
-    wait_done(c - 1, 6000);
-    wait_done(c, 6000);
-    begin
-      int dly = 4;
-      void'($value$plusargs("enable_delay=%d", dly));
-      cycles(dly);
-    end
+
+    // lane 4 back while round T is sent and T+1 has counted records, so it joins from T+2
+    c = last_done_count + 2;
+    wait_header(c, 6000);
+    cycles(10);
     reg_write(12'h001, {22'h0, 2'b11, run_lanes});
-    run_rounds(4);
+
+    // lane 5 out, then back just after a round left, into the empty slot of the round two ahead
+    wait_done(c + 2, 6000);
+    cycles(rng.range(10, 40));
+    reg_write(12'h001, {22'h0, 2'b11, run_lanes & ~8'h20});
+    wait_done(c + 4, 6000);
+    cycles(4);
+    reg_write(12'h001, {22'h0, 2'b11, run_lanes});
+    run_rounds(3);
+    stop_traffic();
+    wait_quiet(100);
+
+    // lane 1 out and back while both slots are empty, so both keep it
+    reg_write(12'h001, {22'h0, 2'b11, run_lanes & ~8'h02});
+    reg_write(12'h001, {22'h0, 2'b11, run_lanes});
+    c = next_round;
+    start_traffic(c, offsets);
+    run_rounds(2);
+    stop_traffic();
+    wait_quiet(100);
+
+    // the timers at their longest, so that a close before them is a close by count
+    reg_write(12'h003, 32'h0000_FFFF);
+
+    // one lane short in the last round of a burst, so disabling that lane completes the round
+    c = next_round;
+    mods[c + 1] = M_HALFLANE;
+    start_traffic(c, offsets);
+    run_rounds(2);
+    stop_traffic();
+    cycles(20);
+    reg_write(12'h001, {22'h0, 2'b11, run_lanes & ~(8'h1 << lane)});
+    wait_done(c + 1);
+    reg_write(12'h001, {22'h0, 2'b11, run_lanes});
+
+    // every lane short, so disabling every lane closes the started round at once
+    wait_quiet(20);
+    c = next_round;
+    mods[c + 1] = M_STOPHALF;
+    start_traffic(c, offsets);
+    run_rounds(2);
+    stop_traffic();
+    cycles(20);
+    reg_write(12'h001, {22'h0, 2'b11, 8'h00});
+    wait_done(c + 1);
+    cycles(10);
+
+    // nothing counted and nothing sent, so a round write is performed
+    reg_write(12'h002, 500);
+    reg_check(12'h004, 0);
+    reg_check(12'h002, 500);
+
+    // a record counted in the slot of T+1 alone refuses a round write, with no round closing
+    reg_write(12'h001, {22'h0, 2'b11, run_lanes});
+    for (int k = 0; k < 6; k++) begin
+      beat_t b;
+      b.frame = 1;
+      b.data = make_record(k % 8, k % f, 501, k % 3);
+      b.round = -1;
+      b.guar = 0;
+      lane_q[lane].push_back(b);
+    end
+    cycles(30);
+    reg_write(12'h001, {22'h0, 2'b11, 8'h00});
+    reg_write(12'h002, 700);
+    reg_check(12'h004, 32'h2);
+    reg_check(12'h002, 500);
+    reg_write(12'h004, 32'h2);
+
+    // round 500 closes by the skew timer, 501 at once after it, and the write goes through
+    wait_done(501, 2000);
+    cycles(10);
+    reg_write(12'h002, 700);
+    reg_check(12'h004, 0);
+    reg_check(12'h002, 700);
+    reg_write(12'h003, {16'h0, 8'(m.default_skew()), 8'(m.default_timeout())});
+    bring_up(700, 0, 0);
+    start_traffic(702, offsets);
+    run_rounds(2);
     stop_traffic();
     wait_quiet(300);
   endtask

@@ -961,7 +961,7 @@ package corona_sag_tb_pkg;
       far_run_m[l]++;
       if (all_far) far_run_c[l]++;
       else far_run_c[l] = 0;
-      if (far_run_c[l] == 4) belief(t, 1, r.w_lo, r.w_hi);
+      if (far_run_c[l] >= 4) belief(t, 1, r.w_lo, r.w_hi);
       else if (far_run_m[l] >= 4) belief(t, 0, r.w_lo, r.w_hi);
     endfunction
 
@@ -1376,7 +1376,7 @@ package corona_sag_tb_pkg;
         else if (rd.en_close[l] && !rd.en_close_alt[l] && !rd.err_m[g] && c_cert >= f) exp0 = 1;
         if (exp1 && !mask_obs[g]) begin
           if (!rd.en_close[l] && !rd.en_close_alt[l] && g % 8 == 0)
-            fail($sformatf("round %0d counts lane %0d, which was not enabled when its slot opened (%0.1f to %0.1f ns)",
+            fail($sformatf("round %0d counts lane %0d, which is not enabled in its slot (opened %0.1f to %0.1f ns)",
                            rd.count, l, ns(rd.open_lo), ns(rd.open_hi)));
           else if (rd.en_close[l] || rd.en_close_alt[l])
             fail($sformatf("round %0d mask bit %0d clear, feedline has %0d of %0d records", rd.count, g, c_cert, f));
@@ -1442,13 +1442,7 @@ package corona_sag_tb_pkg;
         if (rd.counted[i].state == 0) all_certain = 0;
         if (rd.counted[i].state == 1 && rd.counted[i].t_pin > last_pin) last_pin = rd.counted[i].t_pin;
       end
-      if (comp_lo == -INF) begin
-        // no lane is in the completion test. The specification does not say
-        // whether an empty test holds, so a close at the start and a close by
-        // the timers are both taken.
-        comp_lo = rd.start_lo;
-        comp_hi = INF;
-      end
+      // with no lane left in the completion test a started slot closes at once
       if (rd.start_lo > comp_lo) comp_lo = rd.start_lo;
       if (rd.start_hi > comp_hi) comp_hi = rd.start_hi;
       nx_lo = INF;
@@ -1474,9 +1468,10 @@ package corona_sag_tb_pkg;
                        rd.count, ns(o.c_lo), ns(late), ns(comp_lo), ns(comp_hi), ns(rd.start_lo), ns(rd.start_hi), ns(nx_lo), ns(nx_hi), ns(rd.bec_hi)));
 
       // latency of a round that certainly closed by count as round T, with
-      // xoff low. The race against the timers is judged on pin times, since
-      // the lanes share one pipeline depth to within ORDER_GAP.
-      if (any_lane && all_certain && comp_hi < INF && last_pin > -INF &&
+      // xoff low and no lane disabled in it. The race against the timers is
+      // judged on pin times, since the lanes share one pipeline depth to
+      // within ORDER_GAP.
+      if (any_lane && all_certain && comp_hi < INF && last_pin > -INF && (rd.en_copy & rd.dis_during) == 0 &&
           last_pin + ORDER_GAP < rd.start_lo - D_LO + rd.to_min &&
           (nx_lo >= INF || last_pin + ORDER_GAP < nx_lo - D_LO + rd.sk_min) &&
           rd.bec_hi <= comp_lo && !xoff_overlaps(last_pin, o.t[0], rise)) begin
@@ -1576,24 +1571,31 @@ package corona_sag_tb_pkg;
           bit [7:0] gone = lane_en & ~new_en;
           bit [7:0] come = new_en & ~lane_en;
           prior = cur_ctx();
+          lane_en = new_en;
+          // an open slot takes an enabled lane until it counts its first record. A slot opened
+          // later copies the enables when it opens.
           if (come != 0) begin
-            foreach (items[i]) begin
-              if (items[i].epoch == epoch && items[i].kind == IT_LEAVE && items[i].obs.l_lo <= a.t_ack + 2.0)
-                fail($sformatf("bench: lane enable written at %0.1f ns overlaps a slot opening", ns(a.t_req)));
-            end
-            foreach (trans[i]) begin
-              if (trans[i].epoch == epoch && trans[i].x_hi >= a.t_req) begin
-                if (trans[i].prior.id_n != id_n)
-                  fail($sformatf("bench: lane enable written at %0.1f ns overlaps a slot opening", ns(a.t_req)));
-              end
-            end
             foreach (rounds[id]) begin
               round_c r = rounds[id];
-              if ((id == id_t || id == id_n) && r.state == 0 && (r.en_copy & r.dis_during & come) != 0)
-                fail($sformatf("bench: lane re-enabled while a slot that saw it disabled is open (%0d)", r.count));
+              if ((id == id_t || id == id_n) && r.state == 0) begin
+                case (first_count(r, a.t_req, a.t_ack))
+                  0: begin
+                    r.en_copy |= come;
+                    r.dis_during &= ~come;
+                    for (int l = 0; l < 8; l++) begin
+                      if (come[l]) begin
+                        r.dis_lo[l] = INF;
+                        r.dis_hi[l] = INF;
+                      end
+                    end
+                  end
+                  2: fail($sformatf("bench: lane enable written at %0.1f ns overlaps the first record of round %0d",
+                                    ns(a.t_req), r.count));
+                  default: ;
+                endcase
+              end
             end
           end
-          lane_en = new_en;
           z_en = a.wdata[8];
           x_en = a.wdata[9];
           if (gone != 0) begin
@@ -1615,8 +1617,16 @@ package corona_sag_tb_pkg;
         12'h002: begin
           bit mb;
           bit busy = round_busy(a.t_req, a.t_ack, mb);
-          if (lane_en != 0 || busy) status[1] = 1;
+          int held = 0;
+          foreach (rounds[id]) begin
+            if ((id == id_t || id == id_n) && rounds[id].state == 0) begin
+              int fc = first_count(rounds[id], a.t_req, a.t_ack);
+              if (fc > held) held = fc;
+            end
+          end
+          if (lane_en != 0 || busy || held == 1) status[1] = 1;
           else if (mb) fail($sformatf("bench: ROUND write at %0.1f ns overlaps a round closing or leaving", ns(a.t_req)));
+          else if (held == 2) fail($sformatf("bench: ROUND write at %0.1f ns overlaps the first record of an open slot", ns(a.t_req)));
           else begin
             prior = cur_ctx();
             nt_p.delete();
@@ -1657,6 +1667,24 @@ package corona_sag_tb_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // 1 when the slot certainly counted a record before lo, 0 when no record can have
+    // been counted in it by hi, 2 when that is not certain
+    function int first_count(round_c rd, real lo, real hi);
+      bit may = 0;
+      foreach (rd.counted[i]) begin
+        if (rd.counted[i].state == 1 && rd.counted[i].w_hi < lo) return 1;
+        if (rd.counted[i].state != 2 && rd.counted[i].w_lo <= hi) may = 1;
+      end
+      foreach (items[i]) begin
+        record_c r;
+        if (items[i].kind != IT_REC || items[i].epoch != epoch) continue;
+        r = items[i].rec;
+        if (r.w_lo > hi || fifo_status(r) == 2 || !lane_en[r.lane]) continue;
+        if (r.data[8:4] == rd.count[4:0]) may = 1;
+      end
+      return may ? 2 : 0;
     endfunction
 
     function void read_low(reg_acc_c a);
@@ -1763,7 +1791,7 @@ package corona_sag_tb_pkg;
       for (int s = 0; s < 1024; s++) prev[s] = 0;
       window_valid = 1;
       open_both(0, it.key, it.key);
-      // slots keep records of no lane upto software enables them and a slot opens
+      // every lane is disabled after reset, and both empty slots take the lanes that software enables
     endfunction
 
     // main loop
