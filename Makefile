@@ -31,6 +31,7 @@ endef
 include tools/tools.mk
 -include flow/layout.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 # the last netlist and layout of the flow
 LAYOUT_PLACED_NETLIST ?= build/layout/$(TOP).placed.v
@@ -61,8 +62,8 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 # landing checks of the bench through sign-off
-# mutants join once every run of the bench passes
-SIGNOFF_CI_CHECKS = lock,design,bench
+# coverage and mutants run on every landing now that the bench passes
+SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 SIGNOFF_CORES = 8
 
 signoff-ci:
