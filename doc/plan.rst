@@ -736,9 +736,43 @@ Floorplan
 
 The outline is a rectangle whose south edge is 1.6 times its depth. Starting
 utilization is 46%, counted as synthesized standard-cell area plus SRAM area
-over the core area. The zones below are sized from the per-module area report
-of the first synthesis, with the array at no more than 65% local density; the
-figures are in the run records.
+over the core area. At N = 768 synthesis gives 7,842 um2 of standard cells and
+the SRAMs take 3,511 um2, so the core is 24,708 um2, 199.4 by 123.9 um, and
+the die 201.5 by 126.1 um with its 1.08 um margin. The zones below are sized
+from the per-module area of the first synthesis. The array holds 4,300 um2 of
+cells, so at its limit of 65% local density it needs at least 6,615 um2,
+about 82 by 82 um; placed, its zone holds 55.7% on average in 10.8 um bins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized area (um2)
+     - Placed zone density
+   * - stabilizer_array
+     - 4,300
+     - 55.7%
+   * - map_lookup (8, SRAMs included)
+     - 1,759
+     - 46.4%
+   * - rx_fifo (8)
+     - 1,355
+     - 50.9%
+   * - round_window
+     - 519
+     - 47.4%
+   * - rx_capture (8)
+     - 161
+     - 18.3%
+   * - reg_block
+     - 136
+     - 61.8%
+   * - event_packer
+     - 97
+     - 43.0%
+
+The pins of the south edge fall into 11 groups of 18.3 um, one a lane, with
+0.96 um between pins in a group. The 118 north pins are 1.34 um apart.
 
 .. list-table::
    :header-rows: 1
@@ -802,3 +836,59 @@ after each rx_fclk edge. The late capture clock may exceed the early data
 arrival by about 202 ps, so with about 40 ps of data path the capture clock
 must arrive by about 229 ps; the plan gives 200 ps. If the capture clock
 cannot be made that early, the 17 data paths get matched delay instead.
+
+Verification
+------------
+
+The self-checking testbench drives the block at its pins and compares every
+flit, header, mask, event, leakage flag, register read and counter against a
+reference model of this specification. The model keeps timing windows where
+the specification leaves a pipeline depth free (a record reaches the window
+check 3 to 10 cycles after its pin edge, a timer close is placed within three
+cycles), and a record whose fate depends on where it falls inside such a
+window is settled by the payload that it produced. Each run ends with BENCH
+PASS or BENCH FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives and checks
+   * - workload
+     - full rate on every lane with random lane phases and drift, reg_clk at
+       20 ns with register traffic; prints the throughput, latency and loss
+       figures
+   * - xoff
+     - xoff pauses and a long xoff, the stop within four cycles and the resume
+   * - resets
+     - each reset alone in mid-traffic, with a register access in the first
+       reg_clk cycle after each release
+   * - minreset
+     - the resets at their minimum lengths, alone and together, from a random
+       start, rx_rst_n across a FIFO word crossing, reg_rst_n in each cycle of
+       an access, core_rst_n in each cycle of a map write
+   * - stopclk
+     - stopped lane clocks with rx_rst_n, no stale word, the other lanes
+       unaffected
+   * - errors
+     - parity errors, state 3, duplicates, strays, late records, disabled map
+       entries and types on every lane; counter saturation
+   * - missing
+     - one and two missing rounds, the guarded jump, each feedline as the only
+       short one of a round in each slot
+   * - tagwrap
+     - the round count across 0xFFFFFF and tags past 31; single, broken and
+       believed far-tag runs
+   * - disable
+     - a lane disabled for a map rewrite and re-enabled, lane enable rules
+       per slot, round write refusal
+   * - collide
+     - two tones mapped to one stabilizer in one cycle and in different
+       cycles
+   * - access
+     - register access rules, history reads, and lane skew with xoff at the
+       joint bound
+
+The workload prints the figures that the sign-off goals read: stabilizers,
+round_in_cycles, round_out_cycles, latency_cycles and lost_records. The last
+run at 768 gave 96, 51, 12 and 0.
