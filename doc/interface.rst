@@ -179,7 +179,9 @@ Pin timing
      - Enabled lanes may differ in phase by S core cycles, and xoff may be
        high for X cycles while a round is being sent, with S + X at most
        N/16 - 7 (41 at N = 768). Within that bound no record of an open
-       round is lost.
+       round is lost. xoff must not be held for 16 round times (16 x N/8
+       core cycles) or more while records arrive, because tags repeat every
+       32 rounds.
 
 Frames and flits
 ----------------

@@ -406,8 +406,11 @@ copy takes the current lane enables. Then:
   opens for the new T+1.
 
 After either step the newest tag is dropped unless it is still 2 to 16 ahead
-of the new T. A record of T+1 that is in its window check in the cycle of a
-jump is discarded without a count. The jump waits for an empty T+1 slot, so a slot holding data is
+of the new T. The jump is decided in the leave cycle. A count of T+1 that
+arrives in that cycle prevents the jump, and a record of T+1 that is in its
+window check in that cycle is discarded, neither counted nor written nor
+counted as a drop, so no record of T+1 can reach a slot that the jump gives to
+a later round. The jump waits for an empty T+1 slot, so a slot holding data is
 never sent under another round's number: when T+1 holds records it is closed
 and sent as usual, and the jump is considered again when it has left.
 
@@ -447,6 +450,12 @@ where S is the largest phase difference between enabled lanes and X is the
 time during which xoff is high while a round is being sent. The lanes may
 therefore differ by up to N/16 - 7 cycles with xoff low, and xoff can be held
 that long with aligned lanes. The two share one margin.
+
+Tags repeat every 32 rounds, so xoff must not hold a round for 16 round times
+(16 x N/8 cycles) or more while records keep arriving. Beyond that the block
+cannot tell a round from the one 32 later: records 17 to 31 rounds ahead are
+dropped as strays, and records of round T+34 would be taken as T+2 once T has
+left, so they would leave under a round count 32 lower.
 
 The default timer values follow from the same figures. TIMEOUT resets to
 N/8 + N/16 + 8 cycles (152 at N = 768), the arrival time of a round plus the
