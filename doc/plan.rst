@@ -881,10 +881,15 @@ PASS or BENCH FAIL.
        unaffected
    * - errors
      - parity errors, state 3, duplicates, strays, late records, disabled map
-       entries and types on every lane; counter saturation
+       entries and types on every lane; counter saturation; a record swept
+       across the cycle in which TIMEOUT expires, where the mask and the
+       payload must agree
    * - missing
      - one and two missing rounds, the guarded jump, each feedline as the only
-       short one of a round in each slot
+       short one of a round in each slot; a record of T+1 swept across the
+       jump cycle, which must leave under its own round or be dropped; the
+       first record of T+2 swept across the cycle in which its slot opens,
+       which must never count as a duplicate
    * - tagwrap
      - the round count across 0xFFFFFF and tags past 31; single, broken and
        believed far-tag runs

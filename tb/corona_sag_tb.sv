@@ -181,6 +181,8 @@ module corona_sag_tb;
   int obs_flits = 0;
   real header_t [int];
   real done_t [int];
+  real header_launch [int];
+  obs_round_c sent_rounds [int];
   int last_done_count = -1;
   int round_out_max = 0;
   int rounds_out = 0;
@@ -851,6 +853,8 @@ module corona_sag_tb;
         end
         header_t.delete();
         done_t.delete();
+        header_launch.delete();
+        sent_rounds.delete();
       end
       @(negedge core_clk);
       beat_forbidden_q = beat_forbidden;
@@ -907,6 +911,7 @@ module corona_sag_tb;
       cur_obs.t.push_back(t_launch);
       obs_flits = 1;
       header_t[cur_obs.count] = $realtime;
+      header_launch[cur_obs.count] = t_launch;
       if (model_on) m.obs_header(cur_obs);
       return;
     end
@@ -922,6 +927,7 @@ module corona_sag_tb;
         m.obs_complete(cur_obs);
       end
       done_t[cur_obs.count] = $realtime;
+      sent_rounds[cur_obs.count] = cur_obs;
       last_done_count = cur_obs.count;
       if (hold_protect && resume_round < 0 && core_rst_n && rx_rst_n && !rx_stop_any()) begin
         bit [63:0] mask = {cur_obs.flit[2], cur_obs.flit[1]};
@@ -1447,6 +1453,9 @@ module corona_sag_tb;
     reg_check(12'h011, 32'h0000_FFFF);
     reg_write(12'h011, 0);
     reg_check(12'h011, 0);
+
+    // a feedline completed around the timer close
+    timer_drain(3);
   endtask
 
   task automatic run_missing();
@@ -1498,6 +1507,16 @@ module corona_sag_tb;
     run_rounds(129);
     stop_traffic();
     wait_quiet(300);
+
+    // the leave cycle of a jump and of an advance, on lanes 1 and 4 with lane 6 swept
+    begin
+      int lanes[3] = '{1, 4, 6};
+      int leave_offset;
+      run_lanes = 8'b0101_0010;
+      reg_write(12'h001, {22'h0, 2'b11, run_lanes});
+      jump_boundary(lanes, leave_offset);
+      tone_map_clear(lanes, leave_offset);
+    end
   endtask
 
   task automatic run_tagwrap();
@@ -1877,6 +1896,310 @@ module corona_sag_tb;
     reg_write(12'h002, 32'h0012_3456);
     reg_check(12'h002, 32'h0012_3456);
     reg_check(12'h004, 0);
+  endtask
+
+  // window boundary cases
+
+  function automatic void push_record(int lane, int fl, int tone, int tag, int state, int round, bit guar);
+    beat_t b;
+    b.frame = 1;
+    b.data = make_record(fl, tone, tag, state);
+    b.round = round;
+    b.guar = guar;
+    lane_q[lane].push_back(b);
+  endfunction
+
+  function automatic void push_round(int lane, int c);
+    int order[$];
+    for (int idx = 0; idx < rpl; idx++) order.push_back(idx);
+    shuffle(order);
+    foreach (order[p]) push_record(lane, order[p] / f, order[p] % f, c, random_state(), c, 1);
+  endfunction
+
+  // the swept records are leaked, so each shows as its stabilizer's leakage flag whatever the
+  // previous outcome; this picks a tone whose entry writes a stabilizer
+  function automatic int written_tone(int lane, int fl);
+    for (int t = f - 1; t >= 0; t--) begin
+      bit [13:0] e = get_entry(lane, fl, t);
+      if (e[11] && int'(e[9:0]) < n) return t;
+    end
+    fail($sformatf("lane %0d feedline %0d has no tone that writes a stabilizer", lane, fl));
+    return 0;
+  endfunction
+
+  function automatic int stabilizer_of(int lane, int fl, int tone);
+    bit [13:0] e = get_entry(lane, fl, tone);
+    return int'(e[9:0]);
+  endfunction
+
+  function automatic obs_round_c sent_round(int c);
+    int key = c & 24'hFFFFFF;
+    return sent_rounds.exists(key) ? sent_rounds[key] : null;
+  endfunction
+
+  function automatic bit leak_flag(obs_round_c o, int s);
+    if (o == null || 3 + s / 16 >= o.flit.size()) return 0;
+    return o.flit[3 + s / 16][16 + s % 16];
+  endfunction
+
+  function automatic bit [63:0] mask_of(obs_round_c o);
+    return {o.flit[2], o.flit[1]};
+  endfunction
+
+  function automatic string sweep_text(int outcome[$], string letters);
+    string text = "";
+    foreach (outcome[i]) text = {text, letters.substr(outcome[i], outcome[i])};
+    return text;
+  endfunction
+
+  // outcomes of a sweep, in order of pin time, never step back
+  function automatic bit in_order(int outcome[$]);
+    for (int i = 1; i < outcome.size(); i++) if (outcome[i] < outcome[i-1]) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_core_cycle(real at);
+    while (now_cyc() < at - 0.5) @(posedge core_clk);
+  endtask
+
+  task automatic read_drops(int addr, inout int last, output int rise);
+    bit [31:0] d;
+    reg_read(addr, d);
+    rise = int'(d[15:0]) - last;
+    last = int'(d[15:0]);
+  endtask
+
+  // round r is complete and held by xoff. Lanes A and B send round r+1 with parity errors, then
+  // four good records of r+2, so T jumps to r+2 when r leaves unless lane L's one record of r+1,
+  // pushed offset cycles after the first header flit of r, was counted first
+  task automatic jump_trial(int r, int offset, int lanes[3], int fl, int tone);
+    int waited = 0;
+    fork
+      xoff_high(rpl + 60);
+    join_none
+    wait (xoff === 1'b1);
+    foreach (lanes[i]) push_round(lanes[i], r);
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < 24; k++) begin
+        beat_t b;
+        b.frame = 1;
+        b.data = make_record(k % 8, k % f, r + 1, k % 2);
+        b.data[14] = ~b.data[14];
+        b.round = -1;
+        b.guar = 0;
+        lane_q[lanes[i]].push_back(b);
+      end
+      far_records(lanes[i], r + 2, 4);
+    end
+    wait_header(r);
+    wait_core_cycle(header_launch[r & 24'hFFFFFF] + offset);
+    push_record(lanes[2], fl, tone, r + 1, 2, r + 1, 0);
+
+    // a tag four ahead lets the round after r leave, and T then jumps past r+3
+    wait_done(r);
+    cycles(16);
+    far_records(lanes[0], r + 4, 4);
+    while (!done_t.exists((r + 1) & 24'hFFFFFF) && !done_t.exists((r + 2) & 24'hFFFFFF)) begin
+      @(posedge core_clk);
+      if (++waited > 3000) begin
+        fail($sformatf("jump boundary: no round sent after round %0d", r));
+        break;
+      end
+    end
+    cycles(8);
+  endtask
+
+  // the sweep covers the leave cycle as far as the model's windows place it (record depth
+  // D_LO to D_HI, last row read from LEAVE_EARLY before the second-to-last payload flit), with
+  // two more cycles on each side. It returns the offset whose record reaches the window check in
+  // the leave cycle.
+  task automatic jump_boundary(int lanes[3], output int leave_offset);
+    int fl = 5;
+    int tone = written_tone(lanes[2], fl);
+    int stab = stabilizer_of(lanes[2], fl, tone);
+    int first = npay + 1 - $rtoi(LEAVE_EARLY + D_HI) - 4;
+    int last = npay + 3 - $rtoi(D_LO) + 1;
+    int r;
+    int stray_last;
+    int late_last;
+    int trial_round[$];
+    int drops[$];
+    int outcome[$];
+    int count[3] = '{0, 0, 0};
+    bit [31:0] d;
+    reg_read(12'h002, d);
+    r = d[23:0];
+    reg_read(12'h011, d);
+    stray_last = d[15:0];
+    reg_read(12'h013, d);
+    late_last = d[15:0];
+    for (int offset = first; offset <= last; offset++) begin
+      int stray;
+      int late;
+      jump_trial(r, offset, lanes, fl, tone);
+      read_drops(12'h011, stray_last, stray);
+      read_drops(12'h013, late_last, late);
+      trial_round.push_back(r);
+      drops.push_back(stray + late);
+      r = (r + 4) & 24'hFFFFFF;
+    end
+
+    // the record shows under round count r+1 alone, or is dropped
+    foreach (trial_round[i]) begin
+      int c = trial_round[i];
+      obs_round_c next = sent_round(c + 1);
+      bit present = leak_flag(next, stab);
+      if (next != null && !present)
+        fail($sformatf("jump boundary: round %0d sent without the one record that it counted", c + 1));
+      for (int ahead = 2; ahead <= 3; ahead++) begin
+        if (leak_flag(sent_round(c + ahead), stab))
+          fail($sformatf("jump boundary: record of round %0d pushed at +%0d shows under round %0d", c + 1, first + i, c + ahead));
+      end
+      if (drops[i] > 1 || (present && drops[i] != 0))
+        fail($sformatf("jump boundary: record of round %0d pushed at +%0d present %0b with %0d drops counted", c + 1, first + i, present, drops[i]));
+      outcome.push_back(present ? 0 : (drops[i] != 0) ? 2 : 1);
+      count[outcome[i]]++;
+    end
+    $display("jump boundary: record pushed %0d to %0d cycles after the first header flit: %s (C counted in T+1, D discarded, S dropped)",
+             first, last, sweep_text(outcome, "CDS"));
+    if (!in_order(outcome)) fail("jump boundary: outcomes out of pin order");
+    if (count[0] < 2 || count[2] < 2) fail("jump boundary: the sweep does not reach two cycles on each side of the leave cycle");
+    if (count[1] > 1) fail($sformatf("jump boundary: %0d pin times discarded, which spans more than the leave cycle", count[1]));
+    leave_offset = first + count[0];
+  endtask
+
+  // round r is complete and held by xoff while lanes A and B send part of r+1, so T advances by
+  // one when r leaves and the slot of r opens for r+2. Lane L's first record of r+2, on a tone that
+  // it sent in r, is pushed offset cycles after the first header flit of r.
+  task automatic clear_trial(int r, int offset, int lanes[3], int fl, int tone, inout int over_last, output int over);
+    int drained;
+    fork
+      xoff_high(rpl + 40);
+    join_none
+    wait (xoff === 1'b1);
+    foreach (lanes[i]) push_round(lanes[i], r);
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < 6; k++) push_record(lanes[i], k, (k + i) % f, r + 1, k % 2, r + 1, 0);
+    end
+    wait_header(r);
+    wait_core_cycle(header_launch[r & 24'hFFFFFF] + offset);
+    push_record(lanes[2], fl, tone, r + 2, 2, r + 2, 0);
+    wait_done(r + 1);
+    read_drops(12'h012, over_last, over);
+
+    // four records of r+4 start the timers of r+2 and r+3, and T jumps to r+4 after r+2 leaves
+    far_records(lanes[0], r + 4, 4);
+    wait_done(r + 2);
+    read_drops(12'h012, over_last, drained);
+    cycles(8);
+  endtask
+
+  // the sweep runs from the leave cycle to four cycles after it, the first of which must be the
+  // first cycle of round r+2 in the slot
+  task automatic tone_map_clear(int lanes[3], int leave_offset);
+    int fl = 2;
+    int tone = written_tone(lanes[2], fl);
+    int stab = stabilizer_of(lanes[2], fl, tone);
+    int r;
+    int over_last;
+    int trial_round[$];
+    int drops[$];
+    int outcome[$];
+    int count[2] = '{0, 0};
+    bit [31:0] d;
+    reg_write(12'h014, 0);
+    reg_read(12'h002, d);
+    r = d[23:0];
+    reg_read(12'h012, d);
+    over_last = d[15:0];
+    for (int offset = leave_offset - 1; offset <= leave_offset + 4; offset++) begin
+      int over;
+      clear_trial(r, offset, lanes, fl, tone, over_last, over);
+      trial_round.push_back(r);
+      drops.push_back(over);
+      r = (r + 4) & 24'hFFFFFF;
+    end
+
+    // the record shows under round count r+2, or was an overrun before the slot opened
+    foreach (trial_round[i]) begin
+      int c = trial_round[i];
+      obs_round_c own = sent_round(c + 2);
+      bit present = leak_flag(own, stab);
+      if (own == null) fail($sformatf("tone map clear: round %0d not sent", c + 2));
+      if (leak_flag(sent_round(c + 1), stab) || leak_flag(sent_round(c + 3), stab))
+        fail($sformatf("tone map clear: record of round %0d shows under another round", c + 2));
+      if (present == (drops[i] != 0) || drops[i] > 1)
+        fail($sformatf("tone map clear: record of round %0d pushed at +%0d present %0b with %0d overruns counted",
+                       c + 2, leave_offset - 1 + i, present, drops[i]));
+      outcome.push_back(present ? 1 : 0);
+      count[outcome[i]]++;
+    end
+    $display("tone map clear: record pushed %0d to %0d cycles after the first header flit: %s (O overrun, C counted in T+1)",
+             leave_offset - 1, leave_offset + 4, sweep_text(outcome, "OC"));
+    if (!in_order(outcome)) fail("tone map clear: outcomes out of pin order");
+    if (count[0] == 0 || count[1] == 0) fail("tone map clear: the sweep does not cross the opening of the slot");
+    reg_check(12'h014, 0);
+  endtask
+
+  // one feedline of lane L sends every tone but one, which follows the first record by TIMEOUT
+  // plus offset cycles at the pins, so that it reaches the window check around the cycle in which
+  // the age of round T reaches TIMEOUT
+  task automatic timer_drain(int lane);
+    int fl = 6;
+    int tone = written_tone(lane, fl);
+    int stab = stabilizer_of(lane, fl, tone);
+    int timeout = 30;
+    int r;
+    int late_last = 0;
+    int trial_round[$];
+    int drops[$];
+    int outcome[$];
+    int count[2] = '{0, 0};
+    bit [31:0] d;
+    reg_write(12'h003, {16'h0, 8'(m.default_skew()), 8'(timeout)});
+    reg_write(12'h013, 0);
+    reg_read(12'h002, d);
+    r = d[23:0];
+    for (int offset = -4; offset <= 6; offset++) begin
+      real start;
+      int late;
+      @(posedge core_clk);
+      start = now_cyc();
+      for (int t = 0; t < f; t++) if (t != tone) push_record(lane, fl, t, r, rng.below(2), r, 1);
+      wait_core_cycle(start + timeout + offset);
+      push_record(lane, fl, tone, r, 2, r, 0);
+      wait_done(r);
+      read_drops(12'h013, late_last, late);
+      trial_round.push_back(r);
+      drops.push_back(late);
+      r = (r + 1) & 24'hFFFFFF;
+    end
+
+    // the mask bit is clear with the record in the payload, or set with the record dropped as late
+    foreach (trial_round[i]) begin
+      obs_round_c o = sent_round(trial_round[i]);
+      bit present;
+      bit flagged;
+      if (o == null || o.flit.size() < 3 + npay) begin
+        fail($sformatf("timer drain: round %0d not sent whole", trial_round[i]));
+        continue;
+      end
+      present = leak_flag(o, stab);
+      flagged = mask_of(o)[lane * 8 + fl];
+      if (present == flagged)
+        fail($sformatf("timer drain: round %0d mask bit %0d is %0b with the record of its last tone %s the payload",
+                       trial_round[i], lane * 8 + fl, flagged, present ? "in" : "missing from"));
+      if (drops[i] != (present ? 0 : 1))
+        fail($sformatf("timer drain: round %0d LATE_DROPS rose by %0d with the record %s the payload",
+                       trial_round[i], drops[i], present ? "in" : "missing from"));
+      outcome.push_back(present ? 0 : 1);
+      count[outcome[i]]++;
+    end
+    $display("timer drain: last tone %0d to %0d cycles after TIMEOUT at the pins: %s (C counted, L late)",
+             -4, 6, sweep_text(outcome, "CL"));
+    if (!in_order(outcome)) fail("timer drain: outcomes out of pin order");
+    if (count[0] == 0 || count[1] == 0) fail("timer drain: the sweep does not cross the timer close");
+    reg_write(12'h003, {16'h0, 8'(m.default_skew()), 8'(m.default_timeout())});
   endtask
 
   // top level
