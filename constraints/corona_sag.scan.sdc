@@ -10,3 +10,9 @@
 set scan_inputs [get_pins -hierarchical */SI]
 set_max_delay 888.9 -ignore_clock_latency -to $scan_inputs
 set_false_path -hold -to $scan_inputs
+
+# scan inputs from the scan_in ports
+# the first hop of each chain starts at its scan_in port, whose delay counts from a register's clock arrival once
+# the tree stands, and -ignore_clock_latency leaves that arrival in. the bound of these hops therefore adds the
+# specification's 350 ps of core_clk insertion to the one core_clk period.
+set_max_delay 1238.9 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to $scan_inputs

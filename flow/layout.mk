@@ -134,3 +134,119 @@ check_endpoints_bad_input: $(LAYOUT_PLACED_ODB)
 	grep '^unconstrained: ' $(LAYOUT_DIR)/damaged_reports/place_unconstrained.txt
 	grep -q '^unconstrained: g_lane\[0\]\.u_rx_fifo\.u_rx_reset_sync\.chain\[0\]' \
 	    $(LAYOUT_DIR)/damaged_reports/place_unconstrained.txt
+
+# clock trees, repairs and routing
+LAYOUT_FINAL_ODB = $(LAYOUT_DIR)/$(TOP).final.odb
+LAYOUT_FINAL_DEF = $(LAYOUT_DIR)/$(TOP).final.def
+LAYOUT_FINAL_NETLIST = $(LAYOUT_DIR)/$(TOP).final.v
+LAYOUT_GDS = $(LAYOUT_DIR)/$(TOP).gds
+LAYOUT_ROUTED_IMAGE = doc/images/$(TOP)_routed.png
+KLAYOUT ?= klayout
+TIMING_RUNS = func_slow func_fast shift_slow shift_fast
+
+.PHONY: cts route eco gds timing final check_scan_select_bad_input
+
+cts: $(LAYOUT_DIR)/7_repair.odb
+route: $(LAYOUT_DIR)/10_route.odb
+eco: $(LAYOUT_FINAL_ODB)
+gds: $(LAYOUT_GDS)
+timing: $(LAYOUT_DIR)/reports/timing_targets.txt $(LAYOUT_DIR)/reports/scan_select.txt
+final: $(LAYOUT_GDS) timing $(LAYOUT_ROUTED_IMAGE)
+
+timing_inputs = flow/corners.tcl flow/corner_report.tcl $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) $(LAYOUT_SHIFT_SDC)
+
+$(LAYOUT_DIR)/cts.sha256: FORCE
+	$(call stamp,flow/cts.tcl $(timing_inputs),$(call settings_part,corners) $(call settings_part,clock))
+
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_PLACED_ODB) $(LAYOUT_DIR)/cts.sha256
+	rm -f $@
+	$(call layout_stage,cts)
+	cat $(LAYOUT_DIR)/reports/cts_arrivals.txt
+
+$(LAYOUT_DIR)/repair.sha256: FORCE
+	$(call stamp,flow/repair.tcl $(timing_inputs),$(call settings_part,corners) $(call settings_part,repair))
+
+$(LAYOUT_DIR)/7_repair.odb: $(LAYOUT_DIR)/6_cts.odb $(LAYOUT_DIR)/repair.sha256
+	rm -f $@
+	$(call layout_stage,repair)
+
+$(LAYOUT_DIR)/global_route.sha256: FORCE
+	$(call stamp,flow/global_route.tcl $(timing_inputs),$(call settings_part,corners) \
+	    $(call settings_part,repair) $(call settings_part,routing))
+
+$(LAYOUT_DIR)/9_global_route.odb: $(LAYOUT_DIR)/7_repair.odb $(LAYOUT_DIR)/global_route.sha256
+	rm -f $@
+	$(call layout_stage,global_route)
+
+$(LAYOUT_DIR)/route.sha256: FORCE
+	$(call stamp,flow/route.tcl $(timing_inputs),$(call settings_part,corners) $(call settings_part,repair) \
+	    $(call settings_part,routing))
+
+$(LAYOUT_DIR)/10_route.odb: $(LAYOUT_DIR)/9_global_route.odb $(LAYOUT_DIR)/route.sha256
+	rm -f $@
+	$(call layout_stage,route)
+
+$(LAYOUT_DIR)/eco.sha256: FORCE
+	$(call stamp,flow/eco.tcl $(timing_inputs),$(call settings_part,corners) $(call settings_part,repair) \
+	    $(call settings_part,routing) $(call settings_part,eco))
+
+$(LAYOUT_FINAL_ODB) $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_NETLIST) &: $(LAYOUT_DIR)/10_route.odb $(LAYOUT_DIR)/eco.sha256
+	rm -f $(LAYOUT_FINAL_ODB) $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_NETLIST)
+	$(call layout_stage,eco)
+
+# gds, merged by KLayout from the DEF and the cells' layouts; the srams have no layout in the platform
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_CELLS = $(foreach flavor,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavor,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+    $(ASAP7_DIR)/lef/fakeram7_64x28.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef
+
+$(LAYOUT_GDS): $(LAYOUT_FINAL_DEF) flow/gds.py
+	@mkdir -p $(LAYOUT_DIR)/logs
+	rm -f $@
+	$(KLAYOUT) -zz -r flow/gds.py -rd layout=$(abspath $(LAYOUT_FINAL_DEF)) -rd top=$(TOP) -rd out=$(abspath $@) \
+	    -rd technology=$(ASAP7_DIR)/KLayout/asap7.lyt -rd cells="$(GDS_CELLS)" -rd lefs="$(GDS_LEFS)" \
+	    -rd empty='fakeram.*' \
+	    > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+	tail -n 3 $(LAYOUT_DIR)/logs/gds.log
+
+# timing of the routed layout, one session for each mode and corner, then the specification's clock and lane
+# figures, which fail the target when one is missed
+$(LAYOUT_DIR)/reports/timing_%.txt: $(LAYOUT_FINAL_ODB) flow/final_timing.tcl flow/corner_report.tcl \
+    $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) $(LAYOUT_SHIFT_SDC)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	rm -f $@
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(layout_env) $(PNR) -exit flow/final_timing.tcl \
+	    > $(LAYOUT_DIR)/logs/timing_$*.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/timing_$*.log; exit 1; }
+	cat $@
+
+$(LAYOUT_DIR)/reports/timing_targets.txt: $(foreach run,$(TIMING_RUNS),$(LAYOUT_DIR)/reports/timing_$(run).txt)
+	cat $(LAYOUT_DIR)/reports/timing_func_slow_clocks.txt $(LAYOUT_DIR)/reports/timing_func_slow_lanes.txt \
+	    $(LAYOUT_DIR)/reports/timing_func_fast_lanes.txt
+	cat $(LAYOUT_DIR)/reports/timing_func_slow_targets.txt $(LAYOUT_DIR)/reports/timing_func_fast_targets.txt > $@.new
+	if grep '^FAIL' $@.new; then exit 1; fi
+	mv $@.new $@
+
+# the shift constraints drop the hold check from the rx pins to the capture flops, which holds only while
+# scan_en selects their scan input. this proves it on the final layout.
+$(LAYOUT_DIR)/reports/scan_select.txt: $(LAYOUT_FINAL_ODB) flow/scan_select.tcl
+	rm -f $@
+	$(call layout_stage,scan_select)
+	cat $@
+
+# the same check on a copy with one capture flop's scan enable taken through an inverter must fail on that flop
+check_scan_select_bad_input: $(LAYOUT_FINAL_ODB)
+	rm -rf $(LAYOUT_DIR)/damaged_reports
+	$(layout_env) $(PNR) -exit flow/scan_select_bad_input.tcl > $(LAYOUT_DIR)/logs/scan_select_bad_input.log 2>&1; \
+	    test $$? -eq 1
+	grep '^FAIL g_lane\\\[3\\\]\.u_rx_capture\.rise_data\\\[5\\\].* SE passes INVx1' \
+	    $(LAYOUT_DIR)/damaged_reports/scan_select.txt
+
+# picture of the routed block
+$(LAYOUT_ROUTED_IMAGE): $(LAYOUT_FINAL_DEF) flow/picture.tcl scripts/small_png.py
+	@mkdir -p $(@D) $(LAYOUT_DIR)/logs
+	rm -f $(LAYOUT_DIR)/routed_picture.ppm
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(LAYOUT_FINAL_DEF)) IMAGE=$(abspath $(LAYOUT_DIR)/routed_picture.ppm) \
+	    IMAGE_WIDTH=800 LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) $(OPENROAD) -exit flow/picture.tcl \
+	    > $(LAYOUT_DIR)/logs/routed_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/routed_picture.log; exit 1; }
+	$(PYTHON) scripts/small_png.py $(LAYOUT_DIR)/routed_picture.ppm $@ --max-bytes 300000

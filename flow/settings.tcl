@@ -91,3 +91,74 @@ set ir_input_activity 0.2
 set density_bin 10.8
 set array_unit u_stabilizer_array
 set array_density_limit 0.65
+
+# corners
+# the fast libraries carry the same names with FF for SS, and the srams have one view for both corners
+set fast_liberty_files [lmap lib $liberty_files {string map {_SS_ _FF_} $lib}]
+
+# clock
+# clock wires are estimated on M5, which the trees use, in place of the platform's mean of all layers
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_pin_buffer BUFx6f_ASAP7_75t_L
+set port_buffer BUFx4f_ASAP7_75t_R
+set clock_max_skew 30
+set clock_cluster_size 24
+set tx_sink_pattern {u_tx_lane_*}
+set capture_sink_pattern {*.u_rx_capture.rise_* *.u_rx_capture.fall_*}
+set capture_buffer BUFx12f_ASAP7_75t_L
+set capture_delay_cells {BUFx4f_ASAP7_75t_L}
+set lane_trunk_buffer BUFx8_ASAP7_75t_L
+# cells of the forwarded clock path from each tx divider to its pin, sized so that each tx_fclk edge falls
+# midway between the changes of its lane's data
+set forwarded_divider SDFLx1_ASAP7_75t_L
+set forwarded_inverter INVx1_ASAP7_75t_L
+set forwarded_port_buffer BUFx4f_ASAP7_75t_L
+set forwarded_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set forwarded_side_buffer BUFx2_ASAP7_75t_R
+# buffers of the tx branch from the root buffer down to the tx lanes
+set tx_branch_buffer BUFx12f_ASAP7_75t_L
+set tx_branch_stages 7
+# the specification's figures at the slow corner, in ps
+set tx_branch_limit 235
+set core_sink_limit 315
+set core_skew_limit 80
+set capture_limit 200
+set lane_sink_limit 350
+set lane_spread_limit 60
+set tx_pin_limit 420
+# each sram clock pin gets a buffer of its own, and each clock mux's test input one that is hung on the register
+# tree after it is built
+set clock_sram_buffer BUFx6f_ASAP7_75t_L
+set clock_hang_buffer BUFx12f_ASAP7_75t_L
+# reach in um from a hang buffer to its pin, and the delay of that wire in ps per um for the first guess of
+# the nets to try
+set clock_hang_reach 70
+set clock_hang_wire 0.3
+set clock_hang_trials 6
+
+# repair
+# setup is repaired past zero for the wire that routing adds to the estimates
+set repair_setup_margin 15
+set repair_hold_margin 5
+set shift_input_hold_margin 25
+
+# routing
+# global routing capacity kept back on each signal layer for the detailed router. the array's rows crowd the
+# horizontal layers around (80..126, 52..60) um, most at its east edge where the reads leave for the packer,
+# while the vertical layers stay under a third used. the horizontal layers therefore keep back less, M2 least
+# so since it carries the cells' pins.
+set routing_adjustments {M2 0.2 M3 0.25 M4 0.1 M5 0.25 M6 0.1 M7 0.25}
+# rounds of rerouting, past the point where two rounds gain little, so that the last crowded edges clear
+set routing_iterations 100
+set route_threads 8
+# plain fillers of every threshold after routing, since decap cells placed then can break spacing to the wires
+set filler_cells {}
+foreach flavor $vt_flavors {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
+# eco
+set eco_setup_margin 5
+set eco_hold_margin 3

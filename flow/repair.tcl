@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+read_db $layout_dir/6_cts.odb
+
+# the constraints count port delays from the mean register clock arrival once the tree stands, and drop the
+# estimate of the forwarded clocks' latency. shift mode puts every register on core_clk, the lane registers
+# behind their clock muxes, so its hold is repaired together with the functional mode.
+set ::clock_tree_built 1
+read_modes {func shift}
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# the trees stay as built
+set clock_cells [get_cells -quiet {clock_* clkbuf_* port_buffer_core_clk port_buffer_rx*_fclk port_buffer_reg_clk}]
+set_dont_touch $clock_cells
+
+# the inbound data paths stay as built, a pin, its port buffer and the capture flops, so that the bits of a lane
+# keep matched delays
+set inbound_buffers [get_cells {port_buffer_rx*_data_* port_buffer_rx*_frame}]
+set_dont_touch $inbound_buffers
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $inbound_buffers]]
+estimate_parasitics -placement
+
+# the scan_en port drives the first level of its buffer tree across the whole core, and repair leaves the
+# nets of ports under case analysis alone unless told
+unset_dont_touch [get_nets scan_en]
+repair_design -case_ports
+
+# repairs in both modes at both corners
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
+detailed_placement
+optimize_mirroring
+global_connect
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] corner_report.tcl]
+report_corners repair
+
+write_db $layout_dir/7_repair.odb
