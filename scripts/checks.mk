@@ -1,0 +1,225 @@
+include tools/simulate.mk
+
+CHECKS_DIR = build/checks
+CHECKS_THREADS = 4
+OPENROAD ?= openroad
+PYTHON ?= python3
+SIGNOFF_OUT = build/signoff/$(TOP)
+
+# the final layout, its netlist and its parasitics
+# CHECKS_PARASITICS=placement estimates wires from the placement, and CHECKS_CLOCKS=ideal times the ports without
+# the clock trees, for a layout that is not routed yet
+CHECKS_DEF ?= build/layout/$(TOP).final.def
+CHECKS_NETLIST ?= build/layout/$(TOP).final.v
+CHECKS_GDS ?= build/layout/$(TOP).gds
+CHECKS_SPEF = $(CHECKS_DIR)/$(TOP).spef
+CHECKS_PARASITICS ?= $(CHECKS_SPEF)
+CHECKS_CLOCKS ?= propagated
+CHECKS_CORNERS = SS FF
+
+CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(CELL_MODEL_DIR)/empty.v
+SRAM_MODELS = sim/fakeram7_64x28.sv sim/fakeram_256x128.sv
+
+LANE_SKEW_REPORTS = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/lane_skew_$(corner).txt)
+TX_TIMING_REPORTS = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/tx_pin_timing_$(corner).txt)
+INSERTION_REPORTS = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock_insertion_$(corner).txt)
+
+.PHONY: signoff checks check_lane_skew check_tx_timing check_clock_insertion check_slvt check_scan_shift check_known \
+    check_bad_inputs check_lane_skew_bad_input check_tx_timing_bad_input check_clock_insertion_bad_input \
+    check_slvt_bad_input check_scan_shift_bad_input check_known_bad_input
+
+# the whole sign-off, then the project's own checks, all of them run even where one fails
+# only SIGNOFF PASS and every own check passing let this target pass
+signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS)
+	@mkdir -p $(CHECKS_DIR)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) | tee $(CHECKS_DIR)/signoff.log; \
+	tail -n 1 $(CHECKS_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+checks: check_lane_skew check_tx_timing check_clock_insertion check_slvt check_floorplan check_scan_shift \
+    check_known
+
+check_lane_skew: $(LANE_SKEW_REPORTS)
+check_tx_timing: $(TX_TIMING_REPORTS)
+check_clock_insertion: $(INSERTION_REPORTS)
+check_slvt: $(CHECKS_DIR)/slvt.txt
+check_scan_shift: $(CHECKS_DIR)/scan/shift.txt
+check_known: $(CHECKS_DIR)/known/rtl.txt $(CHECKS_DIR)/known/netlist.txt
+
+check_bad_inputs: check_lane_skew_bad_input check_tx_timing_bad_input check_clock_insertion_bad_input \
+    check_slvt_bad_input check_scan_shift_bad_input check_known_bad_input
+
+# parasitics of the routed layout
+$(CHECKS_SPEF): $(CHECKS_DEF) scripts/extract.tcl
+	@mkdir -p $(CHECKS_DIR)/logs
+	rm -f $@ $@.run
+	CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$@.run $(OPENROAD) -no_splash -threads $(CHECKS_THREADS) -exit \
+	    scripts/extract.tcl > $(CHECKS_DIR)/logs/extract.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/logs/extract.log; exit 1; }
+	mv $@.run $@
+
+# timing checks, one session for each corner
+# $(call timing_check,SCRIPT,CORNER,DEF,PARASITICS,CLOCKS,REPORT)
+# a report counts only when its last line passes, so a crash or a report cut short fails
+timing_check_command = CHECK_DEF=$(3) CHECK_CORNER=$(2) CHECK_PARASITICS=$(4) CHECK_CLOCKS=$(5) CHECK_REPORT=$(6) \
+    $(OPENROAD) -no_splash -threads $(CHECKS_THREADS) -exit scripts/$(1).tcl
+
+define timing_check
+@mkdir -p $(CHECKS_DIR)/logs
+rm -f $(6) $(6).run
+$(call timing_check_command,$(1),$(2),$(3),$(4),$(5),$(6).run) > $(CHECKS_DIR)/logs/$(1)_$(2).log 2>&1 \
+    || { cat $(6).run 2>/dev/null || tail -n 20 $(CHECKS_DIR)/logs/$(1)_$(2).log; exit 1; }
+tail -n 1 $(6).run | grep -q '^PASS' || { cat $(6).run; exit 1; }
+mv $(6).run $(6)
+cat $(6)
+endef
+
+timing_inputs = scripts/timing_setup.tcl $(FUNC_SDC) $(SCAN_SDC) $(CHECKS_DEF) $(filter-out placement,$(CHECKS_PARASITICS))
+
+$(CHECKS_DIR)/lane_skew_%.txt: scripts/lane_skew.tcl $(timing_inputs)
+	$(call timing_check,lane_skew,$*,$(CHECKS_DEF),$(CHECKS_PARASITICS),$(CHECKS_CLOCKS),$@)
+
+$(CHECKS_DIR)/tx_pin_timing_%.txt: scripts/tx_pin_timing.tcl $(timing_inputs)
+	$(call timing_check,tx_pin_timing,$*,$(CHECKS_DEF),$(CHECKS_PARASITICS),$(CHECKS_CLOCKS),$@)
+
+# insertion delay needs the clock trees, whatever CHECKS_CLOCKS says
+$(CHECKS_DIR)/clock_insertion_%.txt: scripts/clock_insertion.tcl $(timing_inputs)
+	$(call timing_check,clock_insertion,$*,$(CHECKS_DEF),$(CHECKS_PARASITICS),propagated,$@)
+
+# share of SLVT cells in the final netlist
+$(CHECKS_DIR)/slvt.txt: $(CHECKS_NETLIST) scripts/slvt_share.tcl
+	@mkdir -p $(CHECKS_DIR)
+	tclsh scripts/slvt_share.tcl $(CHECKS_NETLIST) $(SLVT_LIMIT_PCT) > $@.run || { cat $@.run; exit 1; }
+	mv $@.run $@
+	cat $@
+
+# scan shift through every chain
+# the kit has simulation models of its RVT cells only, and each flavour has the same function
+$(CHECKS_DIR)/netlist_rvt.v: $(CHECKS_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	sed -E 's/_ASAP7_75t_(SL|L) /_ASAP7_75t_R /' $< > $@.run
+	mv $@.run $@
+
+$(CHECKS_DIR)/scan/chains.tsv: $(CHECKS_NETLIST) scripts/scan_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_chains.py $(CHECKS_NETLIST) --out $@.run > $(@D)/trace.txt \
+	    || { cat $(@D)/trace.txt; exit 1; }
+	mv $@.run $@
+	cat $(@D)/trace.txt
+
+$(CHECKS_DIR)/scan/expect.args: $(CHECKS_DIR)/scan/chains.tsv
+	awk -F'\t' 'NR > 1 { printf "+cycles_%d=%d\n+invert_%d=%d\n", $$1, $$8, $$1, $$7 }' $< > $@
+
+$(CHECKS_DIR)/scan/shift.txt: $(CHECKS_DIR)/netlist_rvt.v $(CHECKS_DIR)/scan/expect.args scripts/scan_shift_tb.sv \
+    $(SRAM_MODELS)
+	$(call simulate_arguments,$(@D)/shift.f,$(CELL_MODELS),$(SRAM_MODELS) $(CHECKS_DIR)/netlist_rvt.v \
+	    scripts/scan_shift_tb.sv,)
+	$(call simulate,$(@D)/shift.f $(@D)/expect.args,scan_shift_tb) > $@.run 2>&1 || { cat $@.run; exit 1; }
+	grep -q '^SCAN PASS' $@.run || { cat $@.run; exit 1; }
+	mv $@.run $@
+	grep -E '^(chain|SCAN)' $@
+
+# control outputs known after reset, in four states, on the RTL with the internal controls and on the final netlist
+# $(call known_after_reset,ARGUMENT_FILE,SOURCES,DEFINES,REPORT)
+define known_after_reset
+@mkdir -p $(CHECKS_DIR)/known
+$(call simulate_arguments,$(1),$(CELL_MODELS),$(SRAM_MODELS) $(2) scripts/known_after_reset_tb.sv,$(3))
+$(call simulate,$(1),known_after_reset_tb) > $(4).run 2>&1 || { cat $(4).run; exit 1; }
+grep -q '^KNOWN PASS' $(4).run || { cat $(4).run; exit 1; }
+mv $(4).run $(4)
+grep -E 'KNOWN' $(4)
+endef
+
+$(CHECKS_DIR)/known/rtl.txt: $(RTL_FILES) $(SRAM_MODELS) scripts/known_after_reset_tb.sv
+	$(call known_after_reset,$(@D)/rtl.f,$(RTL_FILES),INTERNAL_CONTROLS,$@)
+
+$(CHECKS_DIR)/known/netlist.txt: $(CHECKS_DIR)/netlist_rvt.v $(SRAM_MODELS) scripts/known_after_reset_tb.sv
+	$(call known_after_reset,$(@D)/netlist.f,$(CHECKS_DIR)/netlist_rvt.v,,$@)
+
+# each check on a damaged input must fail on the damaged item, and pass that item on the layout as it is, with the
+# same wire estimate and clocks
+BAD_DIR = $(CHECKS_DIR)/bad
+
+# a lane 3 capture flop moved to the north-east corner, and a tx1 beat flop to the north-west corner
+MOVED_CAPTURE = g_lane\[3\].u_rx_capture.rise_data\[5\]$$_DFF_P_
+MOVED_BEAT = u_tx_lane_1.data\[7\]$$_SDFF_PP0_
+
+# $(call moved_flop,NAME,SIDE,OUTPUT), SIDE being east or west
+define moved_flop
+@mkdir -p $(BAD_DIR)
+NAME='$(1)' awk '/^DIEAREA/ { width = $$7; height = $$8 } \
+    index($$0, "- " ENVIRON["NAME"] " ") { \
+        x = "$(2)" == "east" ? width - 5000 : 2000; \
+        moved = sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " x " " height - 5000 " )") } \
+    { print } END { exit !moved }' $(CHECKS_DEF) > $(3)
+endef
+
+check_lane_skew_bad_input: $(CHECKS_DEF)
+	$(call moved_flop,$(MOVED_CAPTURE),east,$(BAD_DIR)/capture_moved.def)
+	$(call timing_check_command,lane_skew,SS,$(BAD_DIR)/capture_moved.def,placement,ideal,$(BAD_DIR)/lane_skew.txt) \
+	    > $(BAD_DIR)/lane_skew.log 2>&1; test $$? -eq 1
+	grep '^FAIL  lane 3: data-minus-clock spread' $(BAD_DIR)/lane_skew.txt
+	$(call timing_check_command,lane_skew,SS,$(CHECKS_DEF),placement,ideal,$(BAD_DIR)/lane_skew_estimated.txt) \
+	    > $(BAD_DIR)/lane_skew_estimated.log 2>&1 || true
+	grep '^   3 .* pass$$' $(BAD_DIR)/lane_skew_estimated.txt
+	head -c 2000000 $(CHECKS_DEF) > $(BAD_DIR)/cut.def
+	rm -f $(BAD_DIR)/lane_skew_cut.txt
+	$(call timing_check_command,lane_skew,SS,$(BAD_DIR)/cut.def,placement,ideal,$(BAD_DIR)/lane_skew_cut.txt) \
+	    > $(BAD_DIR)/lane_skew_cut.log 2>&1; test $$? -ne 0
+	! grep -s '^PASS' $(BAD_DIR)/lane_skew_cut.txt
+	grep -m 1 'Error' $(BAD_DIR)/lane_skew_cut.log
+
+check_tx_timing_bad_input: $(CHECKS_DEF)
+	$(call moved_flop,$(MOVED_BEAT),west,$(BAD_DIR)/beat_moved.def)
+	$(call timing_check_command,tx_pin_timing,SS,$(BAD_DIR)/beat_moved.def,placement,ideal,$(BAD_DIR)/tx_pin_timing.txt) \
+	    > $(BAD_DIR)/tx_pin_timing.log 2>&1; test $$? -eq 1
+	grep '^FAIL  lane 1: valid' $(BAD_DIR)/tx_pin_timing.txt
+	$(call timing_check_command,tx_pin_timing,SS,$(CHECKS_DEF),placement,ideal,$(BAD_DIR)/tx_pin_timing_estimated.txt) \
+	    > $(BAD_DIR)/tx_pin_timing_estimated.log 2>&1 || true
+	grep '^   1 .* pass$$' $(BAD_DIR)/tx_pin_timing_estimated.txt
+
+check_clock_insertion_bad_input: $(CHECKS_DEF)
+	$(call moved_flop,$(MOVED_CAPTURE),east,$(BAD_DIR)/capture_moved.def)
+	$(call timing_check_command,clock_insertion,SS,$(BAD_DIR)/capture_moved.def,placement,propagated,$(BAD_DIR)/clock_insertion.txt) \
+	    > $(BAD_DIR)/clock_insertion.log 2>&1; test $$? -eq 1
+	grep '^FAIL  rx3_fclk capture flops' $(BAD_DIR)/clock_insertion.txt
+	$(call timing_check_command,clock_insertion,SS,$(CHECKS_DEF),placement,propagated,$(BAD_DIR)/clock_insertion_estimated.txt) \
+	    > $(BAD_DIR)/clock_insertion_estimated.log 2>&1 || true
+	grep '^rx3_fclk .* latest [0-9.]* ps: pass$$' $(BAD_DIR)/clock_insertion_estimated.txt
+
+# every cell turned SLVT
+check_slvt_bad_input: $(CHECKS_NETLIST)
+	@mkdir -p $(BAD_DIR)
+	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(CHECKS_NETLIST) > $(BAD_DIR)/all_slvt.v
+	tclsh scripts/slvt_share.tcl $(BAD_DIR)/all_slvt.v $(SLVT_LIMIT_PCT) > $(BAD_DIR)/slvt.txt; test $$? -eq 1
+	grep '^FAIL: the SLVT share is over the limit' $(BAD_DIR)/slvt.txt
+
+# chain 5 cut at its first flop by tying its scan input low, simulated with the expectations of the netlist as it is
+check_scan_shift_bad_input: $(CHECKS_DIR)/netlist_rvt.v $(CHECKS_DIR)/scan/expect.args
+	@mkdir -p $(BAD_DIR)
+	FIRST="$$(awk -F'\t' '$$1 == 5 { print $$9 }' $(CHECKS_DIR)/scan/chains.tsv)" \
+	awk 'index($$0, " " ENVIRON["FIRST"] " ") { found = 1 } \
+	    found && /\.SI\(/ { cut = sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); found = 0 } \
+	    { print } END { exit !cut }' $(CHECKS_DIR)/netlist_rvt.v > $(BAD_DIR)/chain_cut.v
+	$(PYTHON) scripts/scan_chains.py $(BAD_DIR)/chain_cut.v --out $(BAD_DIR)/chains.tsv > $(BAD_DIR)/trace.txt; \
+	    test $$? -eq 1
+	grep '^FAIL  chain 5: ' $(BAD_DIR)/trace.txt
+	$(call simulate_arguments,$(BAD_DIR)/shift.f,$(CELL_MODELS),$(SRAM_MODELS) $(BAD_DIR)/chain_cut.v \
+	    scripts/scan_shift_tb.sv,)
+	$(call simulate,$(BAD_DIR)/shift.f $(CHECKS_DIR)/scan/expect.args,scan_shift_tb) > $(BAD_DIR)/shift.txt 2>&1; \
+	    test $$? -ne 0
+	grep '^chain  5  FAIL' $(BAD_DIR)/shift.txt
+	! grep -E '^chain +([0-46-9]|1[0-5])  FAIL' $(BAD_DIR)/shift.txt
+
+# reg_ack without its reset
+check_known_bad_input: $(RTL_FILES) $(SRAM_MODELS)
+	@mkdir -p $(BAD_DIR)/rtl
+	cp $(RTL_FILES) $(BAD_DIR)/rtl/
+	awk '/reg_ack <= 1.b0;/ && !done { done = 1; next } { print } END { exit !done }' rtl/reg_port.sv \
+	    > $(BAD_DIR)/rtl/reg_port.sv
+	$(call simulate_arguments,$(BAD_DIR)/known.f,$(CELL_MODELS),$(SRAM_MODELS) \
+	    $(addprefix $(BAD_DIR)/rtl/,$(notdir $(RTL_FILES))) scripts/known_after_reset_tb.sv,INTERNAL_CONTROLS)
+	$(call simulate,$(BAD_DIR)/known.f,known_after_reset_tb) > $(BAD_DIR)/known.txt 2>&1; test $$? -ne 0
+	grep 'KNOWN FAIL .* first on reg_ack' $(BAD_DIR)/known.txt
