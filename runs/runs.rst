@@ -61,3 +61,39 @@ unless noted. Records give the cause and fix of each.
      - not run
      - 12,638
      - placement at 768 stabilizers
+   * - route-R1
+     - routed
+     - +28.6
+     - 0
+     - +34.0 (shift -96.2)
+     - 0
+     - 0
+     - not read
+     - clock trees, routing and the final layout
+   * - route-R3
+     - routed
+     - +3.5
+     - 0
+     - +42.2 (shift -4.8)
+     - 16 edges at first
+     - 0
+     - not read
+     - clock trees, routing and the final layout
+   * - route-final
+     - routed, GDS
+     - +30.9
+     - 0
+     - +46.8 (FF +12.7, shift +9.3)
+     - 0
+     - 0
+     - 13,038
+     - clock trees, routing and the final layout
+   * - signoff-final
+     - whole sign-off, OPEN
+     - +40.8
+     - 0
+     - +8.8 (shift, FF)
+     - 0
+     - 0
+     - 12,948 with SRAMs
+     - whole sign-off of the final layout
