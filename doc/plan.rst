@@ -10,7 +10,8 @@ software access to control, status, the lane maps and the history of the last
 32 rounds. The block is one flat ASAP7 level named ``corona_sag`` with ten
 SRAMs, clocked at 1.125 GHz. The chip carries four copies.
 
-This document is the specification. The ports, registers and every rule seen
+This document is the specification. The RTL is frozen at N = 768: later
+changes need a reason from a report, a review or a failing test. The ports, registers and every rule seen
 at the pins are given in the Corona-SAG interface specification, which is part
 of it. Where the two overlap, both say the same.
 
@@ -827,8 +828,11 @@ Clock trees
      - tx branch at most 235 ps, all sinks at most 315 ps, tx_fclk at the pins
        under 420 ps
    * - rxI_fclk
-     - Pin buffer, clock mux, then the 34 capture flops on the first buffer.
-       The demux and FIFO write side hang deeper.
+     - Pin buffer, clock mux, then the capture flops on one buffer, with one
+       more buffer in front of it so that they sit within 5% of the period
+       of the lane's mean arrival. The demux and FIFO write side hang
+       deeper. Synthesis removes the two capture flops of the spare bit, so
+       a lane has 32.
      - capture flops at most 200 ps, data-minus-clock spread at most 60 ps,
        all sinks at most 350 ps
    * - reg_clk
