@@ -39,7 +39,7 @@ proc read_modes {modes} {
       read_constraints func $::env(SCAN_SDC)
     } else {
       read_constraints shift $::env(SHIFT_SDC)
-      # the port budget counts from a register whose clock arrival is nearest the mean, and sign-off's helper
+      # the port budget counts from a register whose clock arrival is nearest the mean, and sign-off's at_mean_arrival procedure
       # picked one about 20 ps earlier than this flow's in shift mode. the shift inputs are therefore repaired
       # for hold with a margin. the rx pins reach only the capture flops, whose hold is false in this mode.
       if {[info exists ::clock_tree_built] && $::clock_tree_built} {
