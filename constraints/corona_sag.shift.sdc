@@ -41,7 +41,7 @@ source /opt/signoff/sdc.tcl
 # every flop is on core_clk, so every data port is timed against it. the budget is a quarter of the period,
 # because the tx dividers and the falling-edge lane flops launch half a period late.
 set outside [at_mean_arrival core_clk]
-set data_inputs [get_ports {scan_in[*] rx*_data[*] rx*_frame reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set data_inputs [get_ports {scan_in[*] reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$outside -max 2500 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 2500 [all_outputs]
@@ -55,10 +55,11 @@ set_max_delay 888.9 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
 # lane capture inputs
-# the lane clocks reach the capture flops through their clock muxes, later than the register tree that the port
-# budget counts from, so the rx pins would get hold delay that moves the functional capture window. with scan_en
-# at 1 every capture flop takes its scan input (the kit's SDFH and SDFL cells hold !SI when SE is 1), so no rx pin
-# reaches a register in this mode and the hold check is false. make check_scan_select proves on the final layout
-# that the scan enable of each capture flop is scan_en through buffers alone.
-set capture_inputs [get_pins -hierarchical {*u_rx_capture.rise_*/D *u_rx_capture.fall_*/D}]
-set_false_path -hold -from [get_ports {rx*_data[*] rx*_frame}] -to $capture_inputs
+# in shift mode the readout chips' lanes have no timing relation to core_clk, and with scan_en at 1 every capture
+# flop takes its scan input (the kit's SDFH and SDFL cells hold !SI when SE is 1), so the rx pins are asynchronous
+# inputs here and get the same bound as the others. make check_scan_select proves on the final layout that the scan
+# enable of each capture flop is scan_en through buffers alone.
+set lane_inputs [get_ports {rx*_data[*] rx*_frame}]
+set_max_delay 888.9 -ignore_clock_latency -from $lane_inputs
+# scan_en keeps every capture flop on its scan input, so no rx pin value is taken in this mode
+set_false_path -hold -from $lane_inputs

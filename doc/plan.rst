@@ -102,6 +102,10 @@ scan_en are 0. Sixteen scan chains of at most 800 flops each run from
 scan_in[i] to scan_out[i]. They are stitched by location after the first
 global placement. The RTL ties scan_out low.
 
+In shift mode no rx data or frame pin is sampled, because every capture flop
+takes its scan input, so these pins have no timing relation to core_clk there
+and are constrained like the asynchronous inputs.
+
 Resets
 ------
 

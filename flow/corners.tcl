@@ -41,7 +41,7 @@ proc read_modes {modes} {
       read_constraints shift $::env(SHIFT_SDC)
       # the port budget counts from a register whose clock arrival is nearest the mean, and sign-off's at_mean_arrival procedure
       # picked one about 20 ps earlier than this flow's in shift mode. the shift inputs are therefore repaired
-      # for hold with a margin. the rx pins reach only the capture flops, whose hold is false in this mode.
+      # for hold with a margin. the rx pins are asynchronous inputs in this mode.
       if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_mode shift
         set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::shift_input_hold_margin}] \
