@@ -7,12 +7,16 @@ MODEL_TIME_LIMIT = 300
 
 model: $(foreach name,$(MODELS),$(MODEL_DIR)/$(name).passed)
 
-.PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier
+.PRECIOUS: $(MODEL_DIR)/%.sha256 $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier
 
-$(MODEL_DIR)/%.c: model/%.m
+# a model is checked again when its text changes, not its date
+$(MODEL_DIR)/%.sha256: FORCE
+	$(call stamp,model/$*.m,$(MODEL_THREADS) $(MODEL_TIME_LIMIT))
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.sha256
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (Debian package rumur)"; exit 1; }
 	@mkdir -p $(@D)
-	rumur --threads $(MODEL_THREADS) --output $@ $<
+	rumur --threads $(MODEL_THREADS) --output $@ model/$*.m
 
 $(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
