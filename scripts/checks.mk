@@ -25,9 +25,9 @@ LANE_SKEW_REPORTS = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/lane_skew_$
 TX_TIMING_REPORTS = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/tx_pin_timing_$(corner).txt)
 INSERTION_REPORTS = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock_insertion_$(corner).txt)
 
-.PHONY: signoff checks check_lane_skew check_tx_timing check_clock_insertion check_slvt check_scan_shift check_known \
-    check_bad_inputs check_lane_skew_bad_input check_tx_timing_bad_input check_clock_insertion_bad_input \
-    check_slvt_bad_input check_scan_shift_bad_input check_known_bad_input
+.PHONY: signoff checks check_lane_skew check_tx_timing check_clock_insertion link_report check_slvt check_scan_shift \
+    check_known check_bad_inputs check_lane_skew_bad_input check_tx_timing_bad_input check_clock_insertion_bad_input \
+    check_link_report_bad_input check_slvt_bad_input check_scan_shift_bad_input check_known_bad_input
 
 # the whole sign-off, then the project's own checks, all of them run even where one fails
 # only SIGNOFF PASS and every own check passing let this target pass
@@ -39,18 +39,19 @@ signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS)
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-checks: check_lane_skew check_tx_timing check_clock_insertion check_slvt check_floorplan check_scan_shift \
-    check_known
+checks: check_lane_skew check_tx_timing check_clock_insertion link_report check_slvt check_floorplan \
+    check_scan_shift check_known
 
 check_lane_skew: $(LANE_SKEW_REPORTS)
 check_tx_timing: $(TX_TIMING_REPORTS)
 check_clock_insertion: $(INSERTION_REPORTS)
+link_report: $(CHECKS_DIR)/link_report.txt
 check_slvt: $(CHECKS_DIR)/slvt.txt
 check_scan_shift: $(CHECKS_DIR)/scan/shift.txt
 check_known: $(CHECKS_DIR)/known/rtl.txt $(CHECKS_DIR)/known/netlist.txt
 
 check_bad_inputs: check_lane_skew_bad_input check_tx_timing_bad_input check_clock_insertion_bad_input \
-    check_slvt_bad_input check_scan_shift_bad_input check_known_bad_input
+    check_link_report_bad_input check_slvt_bad_input check_scan_shift_bad_input check_known_bad_input
 
 # parasitics of the routed layout
 $(CHECKS_SPEF): $(CHECKS_DEF) scripts/extract.tcl
@@ -76,7 +77,8 @@ mv $(6).run $(6)
 cat $(6)
 endef
 
-timing_inputs = scripts/timing_setup.tcl $(FUNC_SDC) $(SCAN_SDC) $(CHECKS_DEF) $(filter-out placement,$(CHECKS_PARASITICS))
+timing_inputs = scripts/timing_setup.tcl scripts/link_budgets.tcl $(FUNC_SDC) $(SCAN_SDC) $(CHECKS_DEF) \
+    $(filter-out placement,$(CHECKS_PARASITICS))
 
 $(CHECKS_DIR)/lane_skew_%.txt: scripts/lane_skew.tcl $(timing_inputs)
 	$(call timing_check,lane_skew,$*,$(CHECKS_DEF),$(CHECKS_PARASITICS),$(CHECKS_CLOCKS),$@)
@@ -87,6 +89,15 @@ $(CHECKS_DIR)/tx_pin_timing_%.txt: scripts/tx_pin_timing.tcl $(timing_inputs)
 # insertion delay needs the clock trees, whatever CHECKS_CLOCKS says
 $(CHECKS_DIR)/clock_insertion_%.txt: scripts/clock_insertion.tcl $(timing_inputs)
 	$(call timing_check,clock_insertion,$*,$(CHECKS_DEF),$(CHECKS_PARASITICS),propagated,$@)
+
+# per-lane link figures at SS and FF from the three reports above, for the layout and parasitics named here
+LINK_INPUTS = $(LANE_SKEW_REPORTS) $(TX_TIMING_REPORTS) $(INSERTION_REPORTS)
+link_report_command = tclsh scripts/link_report.tcl $(1) $(notdir $(CHECKS_DEF)) $(notdir $(CHECKS_SPEF))
+
+$(CHECKS_DIR)/link_report.txt: $(LINK_INPUTS) scripts/link_report.tcl scripts/link_budgets.tcl
+	$(call link_report_command,$(CHECKS_DIR)) > $@.run || { cat $@.run; exit 1; }
+	mv $@.run $@
+	cat $@
 
 # share of SLVT cells in the final netlist
 $(CHECKS_DIR)/slvt.txt: $(CHECKS_NETLIST) scripts/slvt_share.tcl
@@ -188,6 +199,38 @@ check_clock_insertion_bad_input: $(CHECKS_DEF)
 	$(call timing_check_command,clock_insertion,SS,$(CHECKS_DEF),placement,propagated,$(BAD_DIR)/clock_insertion_estimated.txt) \
 	    > $(BAD_DIR)/clock_insertion_estimated.log 2>&1 || true
 	grep '^rx3_fclk .* latest [0-9.]* ps: pass$$' $(BAD_DIR)/clock_insertion_estimated.txt
+
+# the link report on copies of its inputs with one report damaged, as $(call damaged_link,CASE,REPORT,AWK), which
+# must fail; the report of the inputs as they are must pass each damaged item
+define damaged_link
+rm -rf $(BAD_DIR)/link_$(1)
+mkdir -p $(BAD_DIR)/link_$(1)
+cp $(LINK_INPUTS) $(BAD_DIR)/link_$(1)/
+awk '$(3)' $(CHECKS_DIR)/$(2) > $(BAD_DIR)/link_$(1)/$(2)
+$(call link_report_command,$(BAD_DIR)/link_$(1)) > $(BAD_DIR)/link_$(1).txt; test $$? -eq 1
+endef
+
+# lane 5's late spread at FF just over the budget, lane 1's row at SS cut after its slacks, and the core_clk row at
+# FF deleted
+LINK_OVER = $$1 == 5 && NF == 9 { done = 1; $$0 = sprintf("%4d  %5d  %5d  %8.1f  %8.1f  %8.1f  %8.1f  %8.1f  %s", \
+    $$1, $$2, $$3, $$4, 61, $$6, $$7, $$8, $$9) } { print } END { exit !done }
+LINK_CUT = $$1 == 1 && NF == 7 { $$0 = $$1 "  " $$2 "  " $$3 "  " $$4; done = 1 } { print } END { exit !done }
+LINK_DELETED = /^core_clk / { done = 1; next } { print } END { exit !done }
+
+check_link_report_bad_input: $(LINK_INPUTS) scripts/link_report.tcl scripts/link_budgets.tcl
+	@mkdir -p $(BAD_DIR)
+	$(call link_report_command,$(CHECKS_DIR)) > $(BAD_DIR)/link_intact.txt || true
+	grep -E '^FF +rx5 .* pass$$' $(BAD_DIR)/link_intact.txt
+	grep -E '^SS +tx1 .* pass$$' $(BAD_DIR)/link_intact.txt
+	grep -E '^FF +core_clk .* pass$$' $(BAD_DIR)/link_intact.txt
+	$(call damaged_link,over,lane_skew_FF.txt,$(LINK_OVER))
+	grep '^FAIL  FF rx5: late data-minus-clock spread 61.0 ps, over 60.0 ps$$' $(BAD_DIR)/link_over.txt
+	grep -E '^FF +rx5 .* FAIL$$' $(BAD_DIR)/link_over.txt
+	$(call damaged_link,cut,tx_pin_timing_SS.txt,$(LINK_CUT))
+	grep '^FAIL  tx_pin_timing_SS.txt line [0-9]* does not parse: 1  ' $(BAD_DIR)/link_cut.txt
+	grep '^FAIL  SS tx1: no valid time before the tx_fclk edge$$' $(BAD_DIR)/link_cut.txt
+	$(call damaged_link,deleted,clock_insertion_FF.txt,$(LINK_DELETED))
+	grep '^FAIL  FF core_clk: no insertion delay$$' $(BAD_DIR)/link_deleted.txt
 
 # every cell turned SLVT
 check_slvt_bad_input: $(CHECKS_NETLIST)

@@ -4,12 +4,10 @@ if {$clocks ne "propagated"} {
   error "insertion delay needs propagated clocks"
 }
 
-# the specification's insertion delays at SS, and the plan's bound for the lane capture flops
-set lane_limit 350.0
+source scripts/link_budgets.tcl
+
+# the plan's bound for the lane capture flops
 set capture_limit 200.0
-set core_limit 350.0
-set core_skew_limit 80.0
-set forwarded_limit 420.0
 set judged [expr {$corner eq "SS"}]
 
 set lines {}

@@ -1,7 +1,5 @@
 source scripts/timing_setup.tcl
-
-# the specification's spread of data-minus-clock arrival across a lane's capture flops
-set spread_limit 60.0
+source scripts/link_budgets.tcl
 
 # bit 0 of a record is the spare bit, which nothing reads, so it has no capture flops
 set unread_bits {0}

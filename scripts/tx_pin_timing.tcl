@@ -1,7 +1,5 @@
 source scripts/timing_setup.tcl
-
-# the specification's valid time before and after each tx_fclk edge at the pins
-set valid_ps 330.0
+source scripts/link_budgets.tcl
 
 set lines {}
 set port_lines {}
