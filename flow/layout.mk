@@ -153,10 +153,10 @@ gds: $(LAYOUT_GDS)
 timing: $(LAYOUT_DIR)/reports/timing_targets.txt $(LAYOUT_DIR)/reports/scan_select.txt
 final: $(LAYOUT_GDS) timing $(LAYOUT_ROUTED_IMAGE)
 
-timing_inputs = flow/corners.tcl flow/corner_report.tcl $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) $(LAYOUT_SHIFT_SDC)
+layout_timing_inputs = flow/corners.tcl flow/corner_report.tcl $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) $(LAYOUT_SHIFT_SDC)
 
 $(LAYOUT_DIR)/cts.sha256: FORCE
-	$(call stamp,flow/cts.tcl $(timing_inputs),$(call settings_part,corners) $(call settings_part,clock))
+	$(call stamp,flow/cts.tcl $(layout_timing_inputs),$(call settings_part,corners) $(call settings_part,clock))
 
 $(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_PLACED_ODB) $(LAYOUT_DIR)/cts.sha256
 	rm -f $@
@@ -164,14 +164,14 @@ $(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_PLACED_ODB) $(LAYOUT_DIR)/cts.sha256
 	cat $(LAYOUT_DIR)/reports/cts_arrivals.txt
 
 $(LAYOUT_DIR)/repair.sha256: FORCE
-	$(call stamp,flow/repair.tcl $(timing_inputs),$(call settings_part,corners) $(call settings_part,repair))
+	$(call stamp,flow/repair.tcl $(layout_timing_inputs),$(call settings_part,corners) $(call settings_part,repair))
 
 $(LAYOUT_DIR)/7_repair.odb: $(LAYOUT_DIR)/6_cts.odb $(LAYOUT_DIR)/repair.sha256
 	rm -f $@
 	$(call layout_stage,repair)
 
 $(LAYOUT_DIR)/global_route.sha256: FORCE
-	$(call stamp,flow/global_route.tcl $(timing_inputs),$(call settings_part,corners) \
+	$(call stamp,flow/global_route.tcl $(layout_timing_inputs),$(call settings_part,corners) \
 	    $(call settings_part,repair) $(call settings_part,routing))
 
 $(LAYOUT_DIR)/9_global_route.odb: $(LAYOUT_DIR)/7_repair.odb $(LAYOUT_DIR)/global_route.sha256
@@ -179,7 +179,7 @@ $(LAYOUT_DIR)/9_global_route.odb: $(LAYOUT_DIR)/7_repair.odb $(LAYOUT_DIR)/globa
 	$(call layout_stage,global_route)
 
 $(LAYOUT_DIR)/route.sha256: FORCE
-	$(call stamp,flow/route.tcl $(timing_inputs),$(call settings_part,corners) $(call settings_part,repair) \
+	$(call stamp,flow/route.tcl $(layout_timing_inputs),$(call settings_part,corners) $(call settings_part,repair) \
 	    $(call settings_part,routing))
 
 $(LAYOUT_DIR)/10_route.odb: $(LAYOUT_DIR)/9_global_route.odb $(LAYOUT_DIR)/route.sha256
@@ -187,7 +187,7 @@ $(LAYOUT_DIR)/10_route.odb: $(LAYOUT_DIR)/9_global_route.odb $(LAYOUT_DIR)/route
 	$(call layout_stage,route)
 
 $(LAYOUT_DIR)/eco.sha256: FORCE
-	$(call stamp,flow/eco.tcl $(timing_inputs),$(call settings_part,corners) $(call settings_part,repair) \
+	$(call stamp,flow/eco.tcl $(layout_timing_inputs),$(call settings_part,corners) $(call settings_part,repair) \
 	    $(call settings_part,routing) $(call settings_part,eco))
 
 $(LAYOUT_FINAL_ODB) $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_NETLIST) &: $(LAYOUT_DIR)/10_route.odb $(LAYOUT_DIR)/eco.sha256
