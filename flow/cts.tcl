@@ -103,9 +103,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # forwarded clocks
-# each tx_fclk pin is driven from its divider through an inverter, a short delay chain and the port buffer, so
-# that its edges fall midway between the changes of the beat flops' data. the divider's other loads (its toggle
-# feedback and the next scan flop) move behind a small buffer of their own.
+# each tx_fclk pin is driven from its divider through an inverter and the port buffer, the same depth as the path
+# from a beat flop to its pin, so that its edges fall midway between the changes of the beat flops' data. the
+# divider's other loads (its toggle feedback and the next scan flop) move behind a small buffer of their own.
 set forwarded_cells {}
 proc driver_of {iterm} {
   foreach other [[$iterm getNet] getITerms] {
@@ -126,15 +126,6 @@ foreach lane {0 1} {
   set others [lsearch -all -inline -not -exact [inputs_on $divider_net] [$inverter findITerm A]]
   lassign [centroid [list [$inverter findITerm A]]] x y
   move_loads $others [add_buffer $forwarded_side_buffer tx${lane}_divider_side $x $y $divider_net]
-  set net [[$inverter findITerm Y] getNet]
-  set stage 0
-  foreach cell $forwarded_delay_cells {
-    set net [add_buffer $cell tx${lane}_fclk_delay_$stage $x $y $net]
-    lappend forwarded_cells [[lindex [$net getITerms] 0] getInst]
-    incr stage
-  }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
   lappend forwarded_cells $buffer $inverter $divider
 }
 
@@ -198,10 +189,32 @@ foreach iterm $hung {
   }
 }
 
+# halves of a group of sinks, split across the longer side of their box until each holds at most size sinks
+proc split_sinks {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set order [lsort -integer -indices [expr {$width >= $height ? $xs : $ys}]]
+  set half [expr {[llength $iterms] / 2}]
+  set first [lmap index [lrange $order 0 [expr {$half - 1}]] {lindex $iterms $index}]
+  set second [lmap index [lrange $order $half end] {lindex $iterms $index}]
+  return [concat [split_sinks $first $size] [split_sinks $second $size]]
+}
+
 # lane clocks
-# the capture flops hang on one buffer after the clock mux, and the rest of the lane on a tree behind a second
-# buffer beside the mux. a short delay ahead of the capture buffer keeps the capture flops within 5% of the lane
-# clock's period of the mean arrival of the lane's registers, which sign-off asks of port registers.
+# the capture flops hang on one buffer after the clock mux. the rest of the lane hangs on a trunk buffer beside
+# the mux, a hub buffer amid the registers and a leaf buffer for each cluster of them, a level fewer than the tree
+# builder gives. sign-off holds the capture flops within 5% of the lane clock's period of the lane's mean arrival,
+# which these registers set, and a short delay ahead of the capture buffer closes the rest of the gap.
 for {set lane 0} {$lane < 8} {incr lane} {
   set mux [[lindex [inputs_on [output_net [$block findInst port_buffer_rx${lane}_fclk]]] 0] getInst]
   set lane_net [output_net $mux]
@@ -226,9 +239,15 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
   move_loads $capture [add_buffer $capture_buffer clock_rx${lane}_capture $x $y $net]
   lassign [centroid [list [$mux findITerm Y]]] x y
-  set tree_net [add_buffer $lane_trunk_buffer clock_rx${lane}_tree $x $y $lane_net]
-  move_loads $rest $tree_net
-  lappend tree_nets [$tree_net getName]
+  set trunk_net [add_buffer $lane_trunk_buffer clock_rx${lane}_tree $x $y $lane_net]
+  lassign [centroid $rest] x y
+  set hub_net [add_buffer $lane_hub_buffer clock_rx${lane}_hub $x $y $trunk_net]
+  set leaf 0
+  foreach cluster [split_sinks $rest $lane_cluster_size] {
+    lassign [centroid $cluster] x y
+    move_loads $cluster [add_buffer $lane_leaf_buffer clock_rx${lane}_leaf_$leaf $x $y $hub_net]
+    incr leaf
+  }
 }
 
 # reg_clk

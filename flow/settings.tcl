@@ -109,13 +109,14 @@ set tx_sink_pattern {u_tx_lane_*}
 set capture_sink_pattern {*.u_rx_capture.rise_* *.u_rx_capture.fall_*}
 set capture_buffer BUFx12f_ASAP7_75t_L
 set capture_delay_cells {BUFx4f_ASAP7_75t_L}
-set lane_trunk_buffer BUFx8_ASAP7_75t_L
-# cells of the forwarded clock path from each tx divider to its pin, sized so that each tx_fclk edge falls
-# midway between the changes of its lane's data
+set lane_trunk_buffer BUFx12f_ASAP7_75t_L
+set lane_hub_buffer BUFx16f_ASAP7_75t_L
+set lane_leaf_buffer BUFx12f_ASAP7_75t_L
+set lane_cluster_size 24
+# cells of the forwarded clock path from each tx divider to its pin
 set forwarded_divider SDFLx1_ASAP7_75t_L
 set forwarded_inverter INVx1_ASAP7_75t_L
 set forwarded_port_buffer BUFx4f_ASAP7_75t_L
-set forwarded_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set forwarded_side_buffer BUFx2_ASAP7_75t_R
 # buffers of the tx branch from the root buffer down to the tx lanes
 set tx_branch_buffer BUFx12f_ASAP7_75t_L
