@@ -266,3 +266,46 @@ check_known_bad_input: $(RTL_FILES) $(SRAM_MODELS)
 	    $(addprefix $(BAD_DIR)/rtl/,$(notdir $(RTL_FILES))) scripts/known_after_reset_tb.sv,INTERNAL_CONTROLS)
 	$(call simulate,$(BAD_DIR)/known.f,known_after_reset_tb) > $(BAD_DIR)/known.txt 2>&1; test $$? -ne 0
 	grep 'KNOWN FAIL .* first on reg_ack' $(BAD_DIR)/known.txt
+
+# hold buffers by mode and by the kind of path that they serve, at FF
+# one session a mode, the functional one first, since the shift session compares the slacks of both
+.PHONY: hold_census hold_census_bad_input
+hold_census: $(CHECKS_DIR)/hold_census.txt
+check_bad_inputs: hold_census_bad_input
+
+# $(call hold_census_command,MODE,DEF,PARASITICS,FUNCTIONAL_SLACKS,REPORT)
+hold_census_command = CHECK_MODE=$(1) CHECK_DEF=$(2) CHECK_PARASITICS=$(3) CHECK_FUNC_SLACKS=$(4) CHECK_REPORT=$(5) \
+    $(OPENROAD) -no_splash -threads $(CHECKS_THREADS) -exit scripts/hold_census.tcl
+
+# $(call hold_census,MODE,REPORT)
+define hold_census
+@mkdir -p $(CHECKS_DIR)/logs
+rm -f $(2) $(2).run
+$(call hold_census_command,$(1),$(CHECKS_DEF),$(CHECKS_PARASITICS),$(CHECKS_DIR)/hold_census_func.tsv,$(2).run) \
+    > $(CHECKS_DIR)/logs/hold_census_$(1).log 2>&1 || { tail -n 20 $(CHECKS_DIR)/logs/hold_census_$(1).log; exit 1; }
+tail -n 1 $(2).run | grep -q '^PASS' || { tail -n 20 $(2).run; exit 1; }
+mv $(2).run $(2)
+endef
+
+$(CHECKS_DIR)/hold_census_func.tsv: scripts/hold_census.tcl $(timing_inputs)
+	$(call hold_census,func,$@)
+
+$(CHECKS_DIR)/hold_census.txt: $(CHECKS_DIR)/hold_census_func.tsv $(SHIFT_SDC)
+	$(call hold_census,shift,$@)
+	cat $@
+
+# a hold buffer with its load taken off, on placement estimates, must be left unclassified
+BAD_CENSUS = $(BAD_DIR)/hold_census.txt
+
+hold_census_bad_input: $(CHECKS_DEF)
+	@mkdir -p $(BAD_DIR)
+	awk '!cut && /^    - [^ ]+ \( hold[0-9]+ Y \) \( [^ ]+ [A-Z]+ \) \+ USE SIGNAL$$/ { \
+	        buffer = $$4; sub(/ \( [^ ]+ [A-Z]+ \) \+/, " +"); cut = 1 } \
+	    { print } END { if (!cut) exit 1; print buffer > "$(BAD_DIR)/hold_cut.txt" }' $(CHECKS_DEF) \
+	    > $(BAD_DIR)/hold_cut.def
+	$(call hold_census_command,func,$(BAD_DIR)/hold_cut.def,placement,,$(BAD_DIR)/hold_census_func.tsv) \
+	    > $(BAD_DIR)/hold_census_func.log 2>&1
+	$(call hold_census_command,shift,$(BAD_DIR)/hold_cut.def,placement,$(BAD_DIR)/hold_census_func.tsv,$(BAD_CENSUS)) \
+	    > $(BAD_DIR)/hold_census_shift.log 2>&1; test $$? -eq 1
+	! grep '^PASS' $(BAD_CENSUS)
+	grep "^FAIL  unclassified $$(cat $(BAD_DIR)/hold_cut.txt): no hold path" $(BAD_CENSUS)
