@@ -123,66 +123,236 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# chains in columns of equal count, west to east
-set ordered {}
+# clock branch of every flop, from the netlist since the trees are not built yet. core_clk feeds the tx lanes'
+# own branch and the register tree, and each clock mux feeds a tree and, in a lane, the capture flops on a
+# buffer of their own.
+proc clock_root {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "[$flop getName] has no clock source"
+}
+
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set members_of [dict create]
 foreach flop $flops {
-  lappend ordered [concat [center $flop] [list $flop]]
+  set name [$flop getName]
+  set root [clock_root $flop]
+  if {$root eq "core_clk"} {
+    set branch [expr {[matches $name $tx_sink_pattern] ? "tx" : "core"}]
+  } elseif {[$block findInst $root] ne "NULL"} {
+    set branch [list [expr {[matches $name $capture_sink_pattern] ? "capture" : "tree"}] $root]
+  } else {
+    error "$name is clocked from the port $root"
+  }
+  dict lappend members_of $branch $flop
 }
-set ordered [lsort -integer -index 0 $ordered]
 
-# within a chain, bands from north to south, each band the other way round
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set band_height [expr {2 * $row_height}]
-set top [[$block getCoreArea] yMax]
-proc serpentine {items} {
-  global band_height top
+# shift mode order of the branches, earliest first. the tx branch leaves the root ahead of the register tree,
+# every register behind a clock mux sees core_clk later than the register tree, and a lane's capture flops hang
+# on the mux output ahead of its tree. a hop needs no lockup latch where it goes to an earlier branch.
+proc rank {branch} {
+  return [dict get {tx 0 core 1 capture 2 tree 3} [lindex $branch 0]]
+}
+
+# location order along a Hilbert curve, which keeps a run of hops inside one small area and so mostly on one
+# leaf of the clock tree, whose clusters are drawn by location. a tall group is cut into squares from north to
+# south, and the curve in each runs from its north-west corner to its south-west one.
+proc hilbert {size x y} {
+  set distance 0
+  for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+    set right [expr {($x & $step) > 0}]
+    set up [expr {($y & $step) > 0}]
+    incr distance [expr {$step * $step * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {$size - 1 - $x}]
+        set y [expr {$size - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $distance
+}
+
+proc location_order {flops} {
+  if {[llength $flops] < 2} {
+    return $flops
+  }
+  set places [lmap flop $flops {center $flop}]
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set west [tcl::mathfunc::min {*}$xs]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $west)}]
+  set north [tcl::mathfunc::max {*}$ys]
+  set height [expr {max(1, $north - [tcl::mathfunc::min {*}$ys])}]
+  set squares [expr {max(1, round(double($height) / $width))}]
+  set size 1024
   set keyed {}
-  foreach item $items {
-    lassign $item x y
-    set band [expr {($top - $y) / $band_height}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] [lindex $item 2]]
+  foreach flop $flops place $places {
+    lassign $place x y
+    set down [expr {double($north - $y) * $squares / $height}]
+    set square [expr {min($squares - 1, int($down))}]
+    set along [expr {min($size - 1, int(($down - $square) * $size))}]
+    set across [expr {min($size - 1, int(double($x - $west) * $size / $width))}]
+    lappend keyed [list $square [hilbert $size $along $across] $flop]
   }
-  set result {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend result [lindex $item 2]
-  }
-  return $result
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
-set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $count / $scan_chains}]
-  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-  set positive {}
+# a segment is the flops of one branch in a chain, its falling-edge flops first so that a lockup latch in front
+# of the segment also serves the change of edge
+proc segment {flops} {
+  global falling rising
   set negative {}
-  foreach item [lrange $ordered $first $last] {
-    set name [[lindex $item 2] getName]
+  set positive {}
+  foreach flop $flops {
+    set name [$flop getName]
     if {[dict exists $falling $name] && ![dict exists $rising $name]} {
-      lappend negative $item
+      lappend negative $flop
     } elseif {[dict exists $rising $name] && ![dict exists $falling $name]} {
-      lappend positive $item
+      lappend positive $flop
     } else {
       error "$name has no single shift clock edge"
     }
   }
+  return [concat [location_order $negative] [location_order $positive]]
+}
 
-  # a falling-edge flop would sample a rising-edge one half a cycle after that one has shifted, so the
-  # rising-edge flops go first and a latch that is open while the clock is low holds the last of them
-  # for the first falling-edge flop
-  set positive [serpentine $positive]
-  set negative [serpentine $negative]
+# every branch but the register tree forms a unit that one chain takes whole, beside a column of the register
+# tree. a lane, its tree and then its capture flops, stands between the two halves of its column, and the
+# register port's tree starts its chain, so that each goes on to the earlier register tree. the tx branch is
+# the earliest, so it ends its chain.
+set units {}
+dict for {branch members} $members_of {
+  if {$branch eq "core" || [lindex $branch 0] eq "capture"} {
+    continue
+  }
+  set branches [list $branch]
+  set capture [list capture [lindex $branch 1]]
+  if {[lindex $branch 0] eq "tree" && [dict exists $members_of $capture]} {
+    lappend branches $capture
+    set members [concat $members [dict get $members_of $capture]]
+  }
+  set sum 0
+  foreach flop $members {
+    incr sum [lindex [center $flop] 0]
+  }
+  set place [expr {[lindex $branches end] eq "tx" ? "last" : ([llength $branches] == 1 ? "first" : "inside")}]
+  lappend units [list [expr {$sum / [llength $members]}] [llength $members] $place $branches]
+}
+dict for {branch members} $members_of {
+  if {[lindex $branch 0] eq "capture" && ![dict exists $members_of [list tree [lindex $branch 1]]]} {
+    error "the capture flops of [lindex $branch 1] have no tree flops"
+  }
+}
+if {[llength $units] > $scan_chains} {
+  error "[llength $units] clock branches do not fit $scan_chains chains"
+}
 
-  # the chain ends on the flop nearest its scan output that takes part in no crossing
+# chains of equal length in columns from west to east. each unit goes to the free column nearest its mean x,
+# and the register tree fills the rest of each chain.
+set ordered [lsort -integer -index 0 [lmap flop $flops {list [lindex [center $flop] 0] $flop}]]
+set column_x {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $count / $scan_chains}]
+  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+  lappend column_x [expr {([lindex $ordered $first 0] + [lindex $ordered $last 0]) / 2}]
+}
+set unit_of [dict create]
+foreach unit [lsort -integer -index 0 $units] {
+  set x [lindex $unit 0]
+  set best ""
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {[dict exists $unit_of $chain]} {
+      continue
+    }
+    set distance [expr {abs([lindex $column_x $chain] - $x)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $chain
+      set best_distance $distance
+    }
+  }
+  dict set unit_of $best $unit
+}
+
+set core [lsort -integer -index 0 [lmap flop [dict get $members_of core] {list [lindex [center $flop] 0] $flop}]]
+set taken 0
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set length [expr {($chain + 1) * $count / $scan_chains - $chain * $count / $scan_chains}]
+  set segments {}
+  set place first
+  if {[dict exists $unit_of $chain]} {
+    lassign [dict get $unit_of $chain] x size place branches
+    incr length -$size
+    foreach branch $branches {
+      lappend segments [list $branch [segment [dict get $members_of $branch]]]
+    }
+  }
+  if {$length < 0} {
+    error "chain $chain is too short for its [lindex $branches 0] flops"
+  }
+  set column [lmap item [lrange $core $taken [expr {$taken + $length - 1}]] {lindex $item 1}]
+  incr taken $length
+  if {$place eq "first"} {
+    lappend segments [list core [segment $column]]
+  } elseif {$place eq "last"} {
+    set segments [linsert $segments 0 [list core [segment $column]]]
+  } else {
+    # down the west half of the column to the lane, and back up the east half to the scan output
+    set half [expr {[llength $column] / 2}]
+    set down [list core [segment [lrange $column 0 [expr {$half - 1}]]]]
+    set up [list core [lreverse [segment [lrange $column $half end]]]]
+    set segments [concat [list $down] $segments [list $up]]
+  }
+  lappend chains $segments
+}
+if {$taken != [llength $core]} {
+  error "[expr {[llength $core] - $taken}] flops of the register tree are left over"
+}
+
+# the chain ends on the flop of its last segment nearest its scan output that takes part in no crossing and
+# has the clock edge of the segment's last flop
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set segments [lindex $chains $chain]
+  lassign [lindex $segments end] branch members
   set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set edge [dict exists $falling [[lindex $members end] getName]]
   set end ""
-  set nearest ""
-  foreach flop [concat $positive $negative] {
-    if {[dict exists $crossing_flops [$flop getName]]} {
+  foreach flop $members {
+    if {[dict exists $crossing_flops [$flop getName]] || [dict exists $falling [$flop getName]] != $edge} {
       continue
     }
     lassign [center $flop] x y
     set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
-    if {$nearest eq "" || $distance < $nearest} {
+    if {$end eq "" || $distance < $nearest} {
       set nearest $distance
       set end $flop
     }
@@ -190,15 +360,55 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$end eq ""} {
     error "chain $chain has no flop to end on"
   }
-  set positive [lsearch -all -inline -not -exact $positive $end]
-  set negative [lsearch -all -inline -not -exact $negative $end]
-  set tail [concat $negative [list $end]]
-  set members $positive
-  if {$positive ne {} && [dict exists $falling [[lindex $tail 0] getName]]} {
-    lappend members lockup
+  set members [concat [lsearch -all -inline -not -exact $members $end] [list $end]]
+  lset chains $chain end [list $branch $members]
+}
+
+proc branch_name {branch} {
+  switch -- [lindex $branch 0] {
+    core {
+      return "register tree"
+    }
+    tx {
+      return "tx branch"
+    }
+    default {
+      return "[regsub {\.u_mux$} [lindex $branch 1] {}] [lindex $branch 0]"
+    }
   }
-  set members [concat $members $tail]
-  lappend chains $members
+}
+
+# a lockup latch, open while its clock is low and clocked with the flop before it, stands between two segments
+# unless the second branch sees the clock earlier. it holds the bit for half a period, which covers the later
+# clock, and it lets a falling-edge flop follow a rising-edge one. the tree builder puts the latch on the tree
+# of the flop before it, so that flop is never a capture or tx flop.
+set routes {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members {}
+  set route {}
+  set previous ""
+  foreach item [lindex $chains $chain] {
+    lassign $item branch segment
+    if {$segment eq {}} {
+      continue
+    }
+    if {$previous ne ""} {
+      set last [[lindex $members end] getName]
+      set first [[lindex $segment 0] getName]
+      if {[rank $branch] >= [rank $previous] || ([dict exists $rising $last] && [dict exists $falling $first])} {
+        if {$previous ne "core" && [lindex $previous 0] ne "tree"} {
+          error "chain $chain needs a lockup latch after the [branch_name $previous]"
+        }
+        lappend members lockup
+        lappend route latch
+      }
+    }
+    set members [concat $members $segment]
+    lappend route [format "%s %d" [branch_name $branch] [llength $segment]]
+    set previous $branch
+  }
+  lset chains $chain $members
+  lappend routes [join $route ", "]
 }
 
 proc port_net {name} {
@@ -266,9 +476,11 @@ foreach members $chains {
   set net [port_net "scan_in\[$chain\]"]
   set previous ""
   set index 0
+  set latches 0
   foreach flop $members {
     if {$flop eq "lockup"} {
-      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+      incr latches
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       [$latch findITerm D] connect $net
       set net [output_net $latch Q]
@@ -300,9 +512,10 @@ foreach members $chains {
       incr falling_count
     }
   }
-  puts $report [format "chain %2d  %4d flops  %3d falling  first %s  last %s" $chain \
-    [llength $members] $falling_count \
+  puts $report [format "chain %2d  %4d flops  %3d falling  %d latches  first %s  last %s" $chain \
+    [llength $members] $falling_count $latches \
     [[lindex $members 0] getName] [[lindex $members end] getName]]
+  puts $report "          [lindex $routes $chain]"
   incr chain
 }
 

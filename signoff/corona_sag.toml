@@ -54,7 +54,7 @@ model = ["sim/fakeram_256x128.sv"]
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches (DLLx1) between the rising-edge and the falling-edge flops of a scan chain, open while the clock is low"
+reason = "lockup latches (DLLx1), open while the clock is low, where a scan chain enters a later clock branch or meets its falling-edge flops"
 
 [[allow]]
 what = "unread_input"
