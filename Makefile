@@ -30,6 +30,7 @@ endef
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/views.mk
 -include model/model.mk
 -include scripts/checks.mk
 
