@@ -29,14 +29,14 @@ INSERTION_REPORTS = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock_inser
     check_known check_bad_inputs check_lane_skew_bad_input check_tx_timing_bad_input check_clock_insertion_bad_input \
     check_link_report_bad_input check_slvt_bad_input check_scan_shift_bad_input check_known_bad_input
 
-# the whole sign-off, then the project's own checks, all of them run even where one fails
-# only SIGNOFF PASS and every own check passing let this target pass
+# every stage to gds, the whole sign-off, then the flow's timing targets, the hand-off views and the project's own
+# checks, all of them run even where one fails. only SIGNOFF PASS and every other target passing let this pass.
 signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS)
 	@mkdir -p $(CHECKS_DIR)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) | tee $(CHECKS_DIR)/signoff.log; \
 	tail -n 1 $(CHECKS_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k final views checks hold_census || status=1; \
 	exit $$status
 
 checks: check_lane_skew check_tx_timing check_clock_insertion link_report check_slvt check_floorplan \
