@@ -97,3 +97,48 @@ unless noted. Records give the cause and fix of each.
      - 0
      - 12,948 with SRAMs
      - whole sign-off of the final layout
+   * - route-clocks-base
+     - routed, GDS
+     - +29.3
+     - 0
+     - +46.2 (FF +12.1, shift +6.9)
+     - 0
+     - 0
+     - 13,062
+     - clock margins of the routed layout
+   * - route-clocks
+     - routed, GDS, sign-off timing only
+     - +36.3 (sign-off +45.5)
+     - 0
+     - +41.8 (FF +15.0, shift +8.3)
+     - 0
+     - 0
+     - 13,106
+     - clock margins of the routed layout
+   * - hold-old-chains
+     - routed, GDS
+     - +29.3
+     - 0
+     - +46.2 (FF +12.1, shift +6.9)
+     - 0
+     - 0
+     - 13,062
+     - hold buffers by kind, and scan chains stitched by clock branch
+   * - hold-branch-chains
+     - routed, GDS
+     - +35.4
+     - 0
+     - +28.9 (FF +11.5, shift +9.4)
+     - 0
+     - 0
+     - 12,975
+     - hold buffers by kind, and scan chains stitched by clock branch
+   * - hold-branch-chains-clocks
+     - routed, GDS
+     - +15.6
+     - 0
+     - +28.4 (FF +13.2, shift +9.0)
+     - 0
+     - 0
+     - 12,945
+     - hold buffers by kind, and scan chains stitched by clock branch
