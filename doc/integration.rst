@@ -1,0 +1,1003 @@
+Corona-SAG integration notes
+============================
+
+``corona_sag`` is a flat ASAP7 hard block with one supply pair, ten SRAMs and
+no power domains. The chip carries four copies, one for each quadrant of the
+stabilizer array, and each copy faces the link PHY column of its quadrant with
+its south edge. The readout chip's eight inbound lanes, the two lanes
+to the decoder and the decoder's xoff all land on that edge. The register
+port, clocks, resets and test pins are on the north edge.
+
+The block is not signed off. The last whole sign-off of the final layout (run
+``signoff-final``) ended SIGNOFF OPEN, with the hold check of the rx pins in
+shift mode as its one open item. The shift constraints have since made those
+pins asynchronous inputs, and no whole sign-off has run on them yet.
+
+The function and the rules at the pins are given in the Corona-SAG block plan
+and the Corona-SAG interface specification. Each figure below names the run
+or report that gave it. Run names are those of the run table in Runs, and the
+link report is the output of ``make link_report`` on the layout of run
+``route-final``.
+
+Outline and pins
+----------------
+
+The die is 201.366 by 125.820 um and the core 199.206 by 123.660 um, inside
+a 1.08 um margin (run ``signoff-final``). Signal wires in the block use M2 to
+M7, and the power mesh takes M8 and M9 across the whole outline.
+
+All signal pins are on M5, 0.024 um wide and 0.192 um deep, at the die edge.
+The south edge carries 181 pins and the north edge 118. The east and west
+edges carry none. The positions below are pin centers from the left die edge,
+read from the final DEF of run ``route-final``. The floorplan check confirms
+the pin layer, the pin sides and the south order on the placed layout.
+
+South edge
+~~~~~~~~~~
+
+The south edge is cut into eleven slots of 18.306 um, one for each group, in
+the bump order of the link PHY column, west to east. Within a lane the order
+is data[0] to data[7], frame, fclk, data[8] to data[15], with 0.912 um
+between pins. The forwarded clock is thus at the center of its lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - First pin, data[0] (um)
+     - fclk (um)
+     - Last pin, data[15] (um)
+   * - rx0
+     - 1.404
+     - 9.612
+     - 16.908
+   * - rx1
+     - 19.692
+     - 27.900
+     - 35.196
+   * - rx2
+     - 38.028
+     - 46.236
+     - 53.532
+   * - rx3
+     - 56.316
+     - 64.524
+     - 71.820
+   * - rx4
+     - 74.604
+     - 82.812
+     - 90.108
+   * - rx5
+     - 92.940
+     - 101.148
+     - 108.444
+   * - rx6
+     - 111.228
+     - 119.436
+     - 126.732
+   * - rx7
+     - 129.564
+     - 137.772
+     - 145.068
+   * - tx0
+     - 147.852
+     - 156.060
+     - 163.356
+   * - tx1
+     - 166.140
+     - 174.348
+     - 181.644
+   * - xoff
+     - 192.204
+     - none
+     - none
+
+North edge
+~~~~~~~~~~
+
+The 118 north pins are 1.344 um apart from x = 22.044 um to 179.292 um,
+between the two history SRAMs, in this order from the west: reg_rst_n,
+reg_clk, reg_req, reg_we, reg_addr[0] to [11], reg_wdata[0] to [31],
+reg_ack, reg_rdata[0] to [31], test_mode, scan_en, scan_in[0] to [15],
+scan_out[0] to [15], rx_rst_n, core_rst_n and core_clk. core_clk is at the
+east end, nearest the tx lanes.
+
+Orientation of the four copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy can only be placed as R0, MY, MX or R180, because ASAP7 routes M5 and
+M9 vertically and its rows are horizontal. A rotation by 90 degrees would turn
+the pin layer and the supply stripes across their preferred direction.
+
+- MY (mirrored about the vertical axis) keeps the lane edge south but
+  reverses its order. Such a copy shows xoff at the west end and rx0 at the
+  east end, and each lane runs from data[15] to data[0]. The PHY column that
+  faces it must use the mirrored bump order, or the lanes cross at chip level
+  and spend the 30 um of wire that the tx budget allows.
+- MX and R180 put the lane edge on the north side, facing a PHY column there,
+  and the register, clock and test pins on the south side. R180 also
+  reverses the order along both edges, like MY.
+
+Only R0 was laid out and analysed. A mirrored copy holds the same layout, and
+the figures at the block pins carry over to it. The chip-level wiring from
+each copy to its PHY column must meet the loads and windows below in its own
+orientation.
+
+Power
+-----
+
+VDD and VSS each have 18 pin stripes on M9, 1.6 um wide, running from
+y = 1.071 um to 124.749 um at a pitch of 10.8 um (final DEF of run
+``route-final``). VDD stripes are centered at x = 9.08 um plus multiples of
+10.8 um up to 192.68 um, and each VSS stripe lies 2.6 um to the west of a VDD
+stripe (6.48 um to 190.08 um). The chip grid must connect to all stripes,
+because the drop in the block was computed with ideal supplies on all 18
+stripes of each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power on the testbench workload, TT
+     - 64.3 mW
+     - ``signoff-final``, power check
+   * - Static drop, VDD
+     - 1.592% (11.1 mV), worst at the map SRAM of lane 2
+     - ``signoff-final``, IR check
+   * - Static drop, VSS
+     - 1.472% (10.3 mV), worst at the map SRAM of lane 6
+     - ``signoff-final``, IR check
+
+The drop analysis takes each 256x128 SRAM at 3.0 mW and each 64x28 SRAM at
+0.6 mW, as the specification sets. The specification limits the static drop
+to 3% per rail, and the drop from the bumps of the chip to the stripes of the
+block adds to the drop inside it. The chip grid may therefore drop at most
+1.40% on VDD and 1.52% on VSS at each of the four copies, rounded down. Only
+static drop was analysed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Source
+     - Period
+     - Insertion in the block, SS / FF
+   * - core_clk
+     - core_clk, in
+     - chip PLL, the 4.5 GS/s readout sample clock divided by 4
+     - 888.9 ps
+     - 256.4 / 157.1 ps, skew 49.9 / 32.7 ps
+   * - rx0_fclk to rx7_fclk
+     - rxI_fclk, in
+     - forwarded by the readout chip with its lane
+     - 1,777.8 ps
+     - at most 200.1 / 108.2 ps
+   * - tx0_fclk, tx1_fclk
+     - txJ_fclk, out
+     - core_clk divided by 2 in the block
+     - 1,777.8 ps
+     - at most 396.1 / 212.4 ps, from core_clk at its port to the txJ_fclk
+       pin
+   * - reg_clk
+     - reg_clk, in
+     - chip, asynchronous to the other clocks
+     - 20 ns
+     - not reported
+
+Insertion figures come from the link report. For core_clk and the rx clocks
+they are the latest arrival at a register clock pin, counted from the edge at
+the clock port. The rx clocks share the reference of core_clk but have
+unknown, drifting phase. They are asynchronous to core_clk and to each other,
+as is reg_clk. In shift mode all flops are clocked from the core_clk pin.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+Each tx divider toggles on the falling edge of core_clk. txJ_fclk is
+therefore a generated clock of core_clk with edges 2, 4 and 6, and it changes
+in the middle of each beat of its lane. The block constraints create it on the
+output port:
+
+::
+
+    create_generated_clock -name tx0_fclk -source [get_ports core_clk] \
+        -master_clock core_clk -edges {2 4 6} [get_ports tx0_fclk]
+
+The chip constraints must create the same clock on the txJ_fclk pin of the
+block, with core_clk at the core_clk pin of the block as its source, and time
+the tx data and frame pins against it at the PHY. Both tx lanes leave reset on
+the same core_clk edge, and tx0_fclk and tx1_fclk are in phase.
+
+Constraints at the block pins
+-----------------------------
+
+The block is timed in two modes. Functional mode reads
+``constraints/corona_sag.func.sdc`` and then
+``constraints/corona_sag.scan.sdc``, which is only valid once the scan chains
+are stitched. Shift mode reads ``constraints/corona_sag.shift.sdc``. The chip
+constraints must present the same conditions at the block pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Condition at the block pins
+   * - All clocks
+     - all
+     - setup uncertainty 27 ps, hold uncertainty 8 ps, 5% OCV on cells and
+       nets (10% on the SRAMs)
+   * - Inbound lanes
+     - rxI_data, rxI_frame
+     - valid 200 ps before and 200 ps after each rxI_fclk edge (input delay
+       689 ps max and 200 ps min on both edges)
+   * - Outbound lanes
+     - txJ_data, txJ_frame
+     - required valid 330 ps before and after each txJ_fclk edge (output
+       delay +330 ps max and -330 ps min on both edges), at most 8.2 fF load,
+       which is a 3 fF PHY pin over at most 30 um of wire at 0.173 fF/um
+   * - Forwarded clocks
+     - txJ_fclk
+     - at most 8.2 fF load
+   * - Register port
+     - reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata
+     - input and output delay of 10 ns, half the reg_clk period, from the mean
+       arrival of reg_clk in the block
+   * - Scan ports, functional mode
+     - scan_in, scan_out
+     - idle, but timed against core_clk at 444 ps, half its period
+   * - Data ports, shift mode
+     - scan_in, the register port inputs, and every output
+     - 2.5 ns against core_clk at 10 ns, a quarter of the period
+   * - Inbound lanes, shift mode
+     - rxI_data, rxI_frame
+     - no clock, because all capture flops take their scan input, and bounded
+       like the asynchronous inputs
+   * - Asynchronous inputs
+     - xoff, core_rst_n, rx_rst_n, reg_rst_n
+     - no clock, and bounded to one core_clk period (888.9 ps) from the pin to
+       its synchronizer inside the block
+   * - Test controls
+     - test_mode, scan_en
+     - held by case analysis, 0 in functional mode and 1 in shift mode, and
+       not timed
+   * - Drive and load
+     - every input and output
+     - inputs driven as by BUFx4_ASAP7_75t_R, outputs loaded with 8.2 fF
+
+The port rules are those of the Corona-SAG interface specification, section
+Pin timing. The project's constraint files count the delays of the register
+and scan ports from the mean clock arrival in the block. For this they source
+the SDC helper of the sign-off installation, whose procedure
+``at_mean_arrival`` picks a register near that mean on the layout, so these
+files read correctly only where that installation is present. The hand-off
+constraints that ``make views`` writes name the chosen register instead (see
+Views). The chip team reads those files, not the project's.
+
+Link timing
+~~~~~~~~~~~
+
+The link report holds one row for each lane at SS and at FF. Its worst
+figures on the layout of run ``route-final`` are below. All lanes and
+core_clk are within budget at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - SS
+     - FF
+   * - rx data-minus-clock spread across a lane's capture flops
+     - at most 60 ps
+     - 10.1 ps (rx2)
+     - 3.5 ps (rx2, rx3)
+   * - rx pin window setup slack
+     - at least 0
+     - 198.8 ps (rx0)
+     - 188.6 ps (rx2)
+   * - rx pin window hold slack
+     - at least 0
+     - 67.2 ps (rx7)
+     - 128.0 ps (rx7)
+   * - rx_fclk insertion
+     - at most 350 ps
+     - 200.1 ps (rx7)
+     - 108.2 ps (rx5)
+   * - tx data and frame valid before a tx_fclk edge
+     - at least 330 ps
+     - 371.5 ps (tx0)
+     - 390.4 ps (tx0)
+   * - tx data and frame valid after a tx_fclk edge
+     - at least 330 ps
+     - 390.2 ps (tx0)
+     - 422.3 ps (tx0)
+   * - tx_fclk insertion at the pin
+     - at most 420 ps
+     - 396.1 ps (tx0)
+     - 212.4 ps (tx0)
+   * - core_clk insertion and skew
+     - at most 350 ps and 80 ps
+     - 256.4 ps and 49.9 ps
+     - 157.1 ps and 32.7 ps
+
+The tx_fclk insertion at SS leaves 23.9 ps against its budget, and it is the
+tightest of these figures.
+
+Resets
+------
+
+The three resets are active low and asynchronous. Each may be asserted at any
+time, and each is released into every domain that it reaches through a
+synchronizer of that domain. The chip need not align a release to any clock.
+Each minimum length covers the slowest clock that its reset must reach, and
+core_clk and reg_clk must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - core_rst_n
+     - core_clk logic, the tx lanes, both sides of every lane FIFO and the
+       core side of the register port
+     - 100 ns
+   * - rx_rst_n
+     - lane capture, demux and both sides of every lane FIFO
+     - 20 ns
+   * - reg_rst_n
+     - the reg_clk side of the register port
+     - 60 ns
+
+The specification sets no order between the resets. At power-up the chip
+holds all three low for at least their minimum lengths and then releases
+them. CONTROL resets to 0x00000300, which leaves all lanes disabled, and the
+map of a lane can only be written while the lane is disabled. Software
+therefore writes the map of each lane before it sets LANE_ENABLE. After
+core_rst_n it writes TIMERS, ROUND and CONTROL in the order and with the
+round count that the Corona-SAG block plan gives in section Resets in
+operation. A lane whose rx_fclk is stopped stays empty after either reset,
+and its FIFO passes only words written after the reset.
+
+At the tx pins, data and frame are low during core_rst_n and until a round is
+sent, and txJ_fclk is low during the reset and toggles from 1.5 core_clk
+cycles after the core reset synchronizer releases. reg_ack and reg_rdata are
+low during reg_rst_n. What each reset does alone is described in the
+Corona-SAG block plan, section Resets.
+
+Scan
+----
+
+Sixteen chains run from scan_in[i] to scan_out[i]. A chain shifts with
+test_mode and scan_en at 1, which put all flops, lane capture and the reg_clk
+flops included, on the core_clk pin at 10 ns (100 MHz). test_mode is
+set before a test starts and held for its whole length. scan_en reaches the
+scan flops through a buffer tree of its own.
+
+The chains are stitched by clock branch. In shift mode the clock reaches the
+tx branch first, then the core tree, then the capture flops of each lane, and
+last the tree of each lane and the reg_clk tree. Each lane and the tx branch
+go whole to one chain, and core tree flops fill every chain to 654 or 655
+flops. A lane chain runs from its scan input through core tree flops, a
+lockup latch, the lane's tree, a second latch, the lane's 16 falling-edge
+capture flops and its 16 rising-edge ones, and back through core tree flops
+to its scan output. The tx chain ends on the tx branch behind one latch,
+which also serves its two falling-edge dividers. The chain that holds the
+register port's flops starts with them and goes on into the core tree, which
+sees the clock earlier, so it needs no latch. The block holds 17 lockup
+latches in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock branches from scan_in to scan_out
+     - Falling-edge flops
+     - Lockup latches
+   * - 0, 1, 2, 4, 8, 13, 12, 15 (lanes 0 to 7 in this order)
+     - core tree, lane tree, lane capture, core tree
+     - 16 each
+     - 2 each
+   * - 14
+     - core tree, tx branch
+     - 2
+     - 1
+   * - 5
+     - reg_clk tree, core tree
+     - none
+     - none
+   * - 3, 6, 7, 9, 10, 11
+     - core tree
+     - none
+     - none
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Data at scan_out
+   * - 0, 2, 4, 6, 9, 11, 13
+     - 654
+     - as shifted in
+   * - 1, 3, 5, 7, 8, 10, 12, 14, 15
+     - 655
+     - inverted
+
+The branches come from the stitching report of the placement stage, and the
+counts from the scan chain trace and the scan shift simulation of the final
+netlist (``make check_scan_shift``), all of run ``hold-branch-chains``. The
+simulation shifted 815 cycles through all sixteen chains and passed. No
+test patterns were generated, and there is no fault coverage figure.
+
+Views
+-----
+
+``make views`` writes the views that the block hands to the chip from the
+final routed database into ``build/layout/views/`` (``LAYOUT_DIR/views`` for
+a layout built elsewhere). The folder is a build product and is never
+committed. The target reruns when the content of the final layout, the
+constraints or the view scripts changes. Run ``views-route-final`` is
+``make views`` on the layout of run ``route-final``, and every figure in this
+section comes from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``corona_sag.gds``
+     - the flow's GDS, merged from the final DEF and the cell layouts, and the
+       same file that the sign-off configuration names. The SRAMs are empty
+       cells, because the platform has no layout for them.
+   * - ``corona_sag.lef``
+     - abstract with the outline, the signal pins, the supply pins on M9 and
+       obstructions on M1 to M8
+   * - ``corona_sag.v``
+     - final netlist of the flow, without supply pins
+   * - ``corona_sag.supply.v``
+     - the same netlist with VDD and VSS ports and the supply pins of every
+       cell. Tap and filler cells are left out of both netlists.
+   * - ``corona_sag.SS.spef``, ``.FF.spef``, ``.TT.spef``
+     - parasitics of the final DEF. ASAP7 has one set of extraction rules,
+       so one extraction serves every corner, and the FF and TT files are
+       links to the SS file.
+   * - ``corona_sag.func.SS.sdc`` and the other five
+     - constraints of the functional mode (func) and the shift mode (shift),
+       one file for each of SS, FF and TT
+   * - ``corona_sag.SS.lib``, ``.FF.lib``, ``.TT.lib``
+     - Liberty abstracts of the functional mode, libraries ``corona_sag_SS``
+       (0.63 V, 100 C), ``corona_sag_FF`` (0.77 V, 0 C) and
+       ``corona_sag_TT`` (0.70 V, 25 C)
+   * - ``lef_check.txt``, ``comparison.txt``
+     - results of the checks below
+   * - ``work/``, ``logs/``
+     - constraints, figures and logs of each timer session
+
+Abstract LEF
+~~~~~~~~~~~~
+
+``flow/views_lef.tcl`` writes the abstract from the database. The macro is
+the die, 201.366 by 125.820 um with its origin at the lower left corner of
+the die, of class BLOCK with symmetry X Y. Each signal pin is the M5 shape
+given under Outline and pins, and VDD and VSS are the 18 M9 stripes of each
+net given under Power. M1 to M8 are obstructed over the whole outline, except
+that M5 stays open over each signal pin and one M5 spacing (0.024 um) to
+either side of it, from the die edge to the inner end of the pin. A wire of
+the top can therefore reach a signal pin on M5 from outside the outline, and
+the supply on M9, and nothing else. M8 is closed as well because it carries
+the block's own straps. The abstract carries no antenna figures.
+
+``scripts/check_lef.py`` reads the abstract back and compares it with the
+final DEF. It checks the following, and fails on any difference:
+
+- the outline against the die
+- the set of pins, and the direction, use, layer and rectangles of each
+- the supply pins on M9 alone
+- every layer from M1 to M8 covered but for openings at the pins, and no
+  obstruction within one spacing of a pin along its edge
+
+It passed with 301 pins in both files, 2 of them supply pins, 118 signal pins
+on the north edge and 181 on the south edge, all on M5, and 4.1334 um2 of M5
+open at the 299 signal pins.
+
+Constraints
+~~~~~~~~~~~
+
+``scripts/views_sdc.tcl`` writes the constraints of each mode and corner in
+an OpenROAD session on the final DEF with the corner's parasitics. It reads
+the project's constraint files as sign-off reads them, the functional and
+scan files for the functional mode and the shift file for the shift mode.
+Each port budget that counts from the mean clock arrival becomes a literal
+``-clock CLOCK -reference_pin [get_pins {...}]`` naming the register that
+the sign-off procedure picks at that corner. Each file leaves out the line
+that sources the sign-off helper and the source latency estimate of the
+forwarded clocks, which holds only before the clock trees are built, and
+sets every clock propagated after the clock definitions. Each file begins
+with a comment naming its generator and its sources. The script stops if a
+written file still names a sign-off file or procedure or a flow variable.
+
+The reference register differs between corners, so each corner has its own
+file. The arrivals below are those of the resolving session, with a
+BUFx4_ASAP7_75t_R driving every input as sign-off times the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Clock
+     - Reference pin
+     - Arrival late / early (ps)
+   * - func SS
+     - reg_clk
+     - ``u_reg_port.hold_data[15]$_DFFE_PP_/CLK``
+     - 167.4 / 141.4
+   * - func SS
+     - core_clk
+     - ``u_stabilizer_array.slot_entry[0][9][8][1]$_SDFFE_PP0P_/CLK``
+     - 237.4 / 201.4
+   * - func FF
+     - reg_clk
+     - ``u_reg_port.hold_address[9]$_DFFE_PP_/CLK``
+     - 94.7 / 81.1
+   * - func FF
+     - core_clk
+     - ``u_stabilizer_array.previous_outcome[2][6]$_SDFFE_PP0P_/CLK``
+     - 141.3 / 121.8
+   * - func TT
+     - reg_clk
+     - ``u_reg_port.hold_data[6]$_DFFE_PP_/CLK``
+     - 120.9 / 102.9
+   * - func TT
+     - core_clk
+     - ``g_lane[1].u_map_lookup.write_index[5]$_DFF_P_/CLK``
+     - 175.2 / 150.4
+   * - shift SS
+     - core_clk
+     - ``g_lane[0].u_map_lookup.tone_map[1][4][2]$_DFF_P_/CLK``
+     - 251.6 / 211.0
+   * - shift FF
+     - core_clk
+     - ``g_lane[0].u_rx_fifo.u_write_gray_sync.chain[2]$_DFF_P_/CLK``
+     - 155.8 / 132.6
+   * - shift TT
+     - core_clk
+     - ``g_lane[0].u_rx_fifo.u_write_gray_sync.chain[2]$_DFF_P_/CLK``
+     - 189.5 / 160.0
+
+``scripts/views_sdc_check.tcl`` reads each written file in a session of its
+own, in which any warning fails the check except the known missing XOR and
+XNOR arcs of the fast libraries. It then compares the worst setup and hold
+slack at each of the 299 signal ports with the slack that the project's
+constraints give in the resolving session. All six files passed, with a
+largest difference of 0.0000 ps. The check shows that the written files
+time the ports as the project's files do on this layout. It does not check
+the procedure's choice of register.
+
+The files name inner pins of the block, the reference registers and, in the
+functional mode, the SI pins of the scan flops. A top that reads them with
+the block as an instance must prefix those names with the instance path.
+
+Liberty abstracts
+~~~~~~~~~~~~~~~~~
+
+``flow/views_liberty.tcl`` writes one abstract a corner in the place and
+route tool, each in a session with that corner alone loaded. It reads the
+corner's functional hand-off constraints less the driving cells, whose delay
+would otherwise stand in every arc from a clock pin, and the corner's
+parasitics. Each abstract holds one cell ``corona_sag`` with the 299 signal
+pins and the VDD and VSS supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Arcs
+   * - rxI_data, rxI_frame
+     - setup and hold on both edges of rxI_fclk, with early and late tables
+   * - txJ_data, txJ_frame
+     - rising edge of core_clk to the pin
+   * - txJ_fclk
+     - clock output, falling edge of core_clk to the pin (the divider's edge)
+   * - reg_req, reg_we, reg_addr, reg_wdata
+     - setup and hold against reg_clk
+   * - reg_ack, reg_rdata
+     - rising edge of reg_clk to the pin
+   * - core_clk, rxI_fclk, reg_clk
+     - minimum period, minimum pulse width and clock tree insertion (core_clk
+       177 to 234 ps at SS and 109 to 145 ps at FF, for a step at the pin)
+   * - xoff, core_rst_n, rx_rst_n, reg_rst_n
+     - setup only, against the clocks of their synchronizers
+   * - scan_in, scan_out
+     - setup and hold, or clock to output, against the clock of the chain's
+       first or last flop (rx0_fclk for chain 0, core_clk for the others)
+   * - test_mode, scan_en, rxI_data[0], reg_wdata[31:28]
+     - none. The test controls are held by case analysis and the other pins
+       are not read.
+
+The setup and hold arcs already hold the block's 5% derates and no clock
+uncertainty. The clock-to-output arcs carry no derate and take the cell derates
+of the timer that reads them, as any cell does. The comparison below times the
+abstract on that basis, with the uncertainty and cell derates of the block's
+constraints, and agrees with flat timing. The abstract writer leaves out path
+exceptions that use ``-through`` or ``-to``, and its log says so. Here those
+are the bounds on the SI pins of the scan flops, so the abstract times scan_in
+as plain data in the functional mode. The setup arcs of xoff and the resets
+stand for the block's bound of 888.9 ps from the pin to the synchronizer.
+
+The abstract against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/views_timing.tcl`` times the ports of the block in OpenROAD twice at
+each corner, with the corner's functional hand-off constraints less the input
+driving cells:
+
+- flat, from ``corona_sag.v`` and the corner's SPEF, which must annotate
+  every driver in full
+- as the one cell of the abstract in a wrapper with the block's ports, with
+  the abstract LEF. The constraints that name the inside of the block (the
+  SRAM derates and the scan exceptions) are left out, and the flat arrival of
+  each reference register moves into the port delay. The late arrival is
+  added to the ``-max`` input delays and taken from the ``-max`` output
+  delays, and the early one likewise for ``-min``.
+
+``scripts/views_table.py`` takes the worst slack of each lane and of each
+side of the register port in both views. It fails on a port that one view
+times and the other does not, on a group without figures, on a missing arc of
+the abstract, and where the abstract is more than 2 ps optimistic. It passed
+at SS, FF and TT. Slack is in ps, and the difference is the abstract less
+flat, so a negative difference is pessimism of the abstract.
+
+.. list-table:: Run ``views-route-final``, SS
+   :header-rows: 1
+
+   * - Lane or port
+     - Setup, flat
+     - Setup, abstract
+     - Difference
+     - Hold, flat
+     - Hold, abstract
+     - Difference
+   * - rx0
+     - 200.3
+     - 200.3
+     - 0.0
+     - 74.1
+     - 74.7
+     - 0.6
+   * - rx1
+     - 201.4
+     - 201.4
+     - 0.0
+     - 74.1
+     - 74.7
+     - 0.6
+   * - rx2
+     - 201.9
+     - 201.9
+     - 0.0
+     - 75.6
+     - 76.1
+     - 0.6
+   * - rx3
+     - 202.9
+     - 202.9
+     - 0.0
+     - 74.6
+     - 75.1
+     - 0.5
+   * - rx4
+     - 200.8
+     - 200.8
+     - 0.0
+     - 73.9
+     - 74.4
+     - 0.5
+   * - rx5
+     - 201.0
+     - 201.0
+     - 0.0
+     - 73.8
+     - 74.3
+     - 0.5
+   * - rx6
+     - 201.6
+     - 201.6
+     - 0.0
+     - 72.8
+     - 73.2
+     - 0.4
+   * - rx7
+     - 205.4
+     - 205.4
+     - 0.0
+     - 69.1
+     - 69.2
+     - 0.1
+   * - tx0
+     - 41.4
+     - 18.5
+     - -22.9
+     - 60.1
+     - 37.2
+     - -22.9
+   * - tx1
+     - 43.8
+     - 20.6
+     - -23.1
+     - 64.3
+     - 41.4
+     - -22.9
+   * - register port inputs
+     - 9,135.7
+     - 9,135.3
+     - -0.4
+     - 206.5
+     - 206.8
+     - 0.3
+   * - register port outputs
+     - 9,601.8
+     - 9,602.0
+     - 0.3
+     - 191.8
+     - 191.6
+     - -0.2
+
+.. list-table:: Run ``views-route-final``, FF
+   :header-rows: 1
+
+   * - Lane or port
+     - Setup, flat
+     - Setup, abstract
+     - Difference
+     - Hold, flat
+     - Hold, abstract
+     - Difference
+   * - rx0
+     - 189.3
+     - 189.3
+     - 0.0
+     - 131.3
+     - 131.7
+     - 0.4
+   * - rx1
+     - 189.6
+     - 189.6
+     - 0.0
+     - 131.7
+     - 132.1
+     - 0.4
+   * - rx2
+     - 189.2
+     - 189.2
+     - 0.0
+     - 133.0
+     - 133.3
+     - 0.3
+   * - rx3
+     - 189.7
+     - 189.7
+     - 0.0
+     - 132.4
+     - 132.7
+     - 0.3
+   * - rx4
+     - 189.7
+     - 189.7
+     - 0.0
+     - 131.4
+     - 131.7
+     - 0.2
+   * - rx5
+     - 189.6
+     - 189.6
+     - 0.0
+     - 131.2
+     - 131.4
+     - 0.2
+   * - rx6
+     - 189.9
+     - 189.9
+     - 0.0
+     - 130.7
+     - 130.9
+     - 0.1
+   * - rx7
+     - 191.7
+     - 191.7
+     - 0.0
+     - 128.9
+     - 129.0
+     - 0.2
+   * - tx0
+     - 60.3
+     - 46.9
+     - -13.4
+     - 92.5
+     - 78.9
+     - -13.5
+   * - tx1
+     - 62.6
+     - 49.2
+     - -13.4
+     - 92.6
+     - 79.1
+     - -13.5
+   * - register port inputs
+     - 9,571.8
+     - 9,571.6
+     - -0.2
+     - 93.7
+     - 93.8
+     - 0.1
+   * - register port outputs
+     - 9,806.2
+     - 9,806.3
+     - 0.1
+     - 87.3
+     - 87.3
+     - 0.0
+
+The rx lanes and the register port agree within 0.6 ps. The abstract is up
+to 0.6 ps optimistic on rx hold, within the 2 ps that the comparison allows,
+and this run does not trace the residue further. The tx lanes read 22.9 to
+23.1 ps worse from the abstract at SS and 13.4 to 13.5 ps worse at FF. In the
+block the tx data flops and the divider that drives txJ_fclk share the tx
+branch of the core_clk tree, and flat timing removes the clock reconvergence
+pessimism of that common branch, 22.6 ps at SS and 13.2 ps at FF on the path
+to tx0_data[3]. The abstract has separate arcs for the data and the clock and
+cannot carry the common branch, so its tx figures are pessimistic by that
+amount. Flat timing, as in the link report, is the reference for the tx
+pins. At TT (in ``comparison.txt``) the tx lanes read 17.0 to 17.1 ps worse
+and the other ports agree within 0.5 ps.
+
+These figures are taken without input driving cells, so they are not the
+block's sign-off figures, which have a BUFx4_ASAP7_75t_R at every input. The
+rx figures with driving cells are those of Link timing.
+
+What the top's constraints must add
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The clocks at their chip sources, with the periods and relations given
+  under Clocks, propagated.
+- The forwarded clocks as generated clocks on the block's txJ_fclk pins, as
+  under Forwarded clocks. The abstract gives the delay from the falling edge
+  of core_clk to each txJ_fclk pin, but Liberty cannot state that txJ_fclk is
+  core_clk divided by 2. With the block's core_clk pin as the source, the
+  clock's latency runs through that arc::
+
+      create_generated_clock -name tx0_fclk \
+          -source [get_pins u_block/core_clk] -master_clock core_clk \
+          -edges {2 4 6} [get_pins u_block/tx0_fclk]
+
+- The pin windows of Constraints at the block pins, for the rx lanes as input
+  delays on both edges of rxI_fclk and for the tx lanes as output delays on
+  both edges of txJ_fclk at the PHY, with the PHY pin and its wire as the
+  load of each tx pin.
+- The register port budgets, which count from the mean arrival of reg_clk in
+  the block, and which the abstract cannot express. With the abstract, the
+  arrival at the reference register is added to the input delays and taken
+  from the output delays, the late one for ``-max`` and the early one for
+  ``-min``. From a step at the reg_clk pin it is 159.9 / 135.4 ps at SS,
+  91.4 / 78.4 ps at FF and 116.2 / 99.1 ps at TT (late / early), and with a
+  BUFx4_ASAP7_75t_R at the pin it is as in the table of the hand-off
+  constraints above.
+- The top's cell derates on the abstract's cell, as on any cell, and no check
+  derate on it, because its setup and hold arcs already hold the block's
+  derates. The clock uncertainty of Constraints at the block pins is the
+  top's to apply, since the arcs carry none.
+- test_mode and scan_en at 0 in the functional mode. The abstracts hold the
+  functional mode only, so shift mode at the top is timed flat with
+  ``corona_sag.v``, the SPEF and ``corona_sag.shift.CORNER.sdc``.
+- xoff, core_rst_n, rx_rst_n and reg_rst_n asynchronous, with no hold check
+  and a bound on the top's part of the path.
+- scan_in and scan_out idle in the functional mode. They can be left
+  unconstrained there, because the abstract times scan_in as plain data.
+
+Estimates
+~~~~~~~~~
+
+None of the compared figures rests on the typical-only SRAM view. For every
+compared port the flat session followed the worst setup and hold path, and
+none of these paths passes through an SRAM (column ``sram`` of
+``comparison.txt``). The abstracts of every corner were written with the one
+typical SRAM view and the 10% SRAM derate of the block's constraints, so an
+abstract figure that rests on an SRAM path would be an estimate. The minimum
+period of core_clk in the abstracts is not set by an SRAM path. In the flat
+session the worst setup path through an SRAM has 205.1 ps of slack at SS and
+414.7 ps at FF, against 64.7 ps for the worst core_clk path at SS. The arcs
+of the scan ports, xoff and the resets were not traced for SRAM paths.
+
+Checks on damaged inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check_views_bad_input`` requires each check to fail on a damaged copy,
+and it passed. The LEF check failed on a LEF with rx3_fclk moved to M4 and on
+a LEF cut short. The constraints check failed on each of the 128 rx pins
+that are read, in the SS functional file with the rx hold budgets raised
+from 200 to 210 ps. The
+comparison failed on an SS abstract without the setup and hold arcs of lane
+5, for lane 5 alone.
+
+What was not checked in the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No router has connected to the abstract's pins, since there is no top yet.
+  Pin access was checked geometrically only.
+- The GDS view was not checked again. It is identical to the flow's GDS that
+  the sign-off configuration names, which DRC and LVS of run
+  ``signoff-final`` read.
+- The netlist with supply pins was written and neither simulated nor
+  compared.
+- The SPEF is the project's own OpenROAD extraction of the final DEF, and it
+  was not compared with sign-off's extraction.
+- The shift constraints were checked for equal port slack only, since there
+  is no abstract of the shift mode.
+- The asynchronous-input arcs, scan port arcs, minimum periods, pulse widths,
+  pin capacitances and limits of the abstracts were not compared with flat
+  timing. Only the lanes and the register port were.
+- The abstracts were compared with the block's own constraints, not inside a
+  chip.
+- The views were made on the layout of run ``route-final``, whose chains
+  were stitched by location. The arcs of the scan ports depend on the chains
+  and can change with the stitching by clock branch.
+
+What was not checked
+--------------------
+
+- The SRAMs are black boxes in DRC and LVS, taken as their LEF pins (run
+  ``signoff-final``).
+- ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the
+  cells' pins and extracted no devices.
+- The DRC deck ran on 55 of the die's 273 windows, and 50,026 markers in 15
+  rules that stock blocks also break were not judged (run
+  ``signoff-final``).
+- The SRAMs have typical timing only. Paths to and from an SRAM are timed at
+  SS and FF with that view and 10% derate, and their figures are estimates.
+- Run ``signoff-final`` left the hold check of the rx pins in shift mode
+  open. The shift constraints now take these pins as asynchronous inputs,
+  because all capture flops take their scan input while scan_en is 1. The
+  scan-select check of the flow shows this on the final layout. No whole
+  sign-off has run with these constraints.
+- The layout of run ``hold-branch-chains``, whose chains Scan describes,
+  has had no whole sign-off, no equivalence check of its placed netlist and
+  no known-after-reset simulation.
+- Only static IR drop was analysed, and only the R0 orientation.
+- No test patterns were generated.
+
+Limits of operation
+-------------------
+
+The block loses no record of an open round while the largest phase
+difference S between enabled lanes and the time X for which xoff is high
+while a round is sent together stay within S + X <= N/16 - 7 core cycles,
+41 at N = 768 (Corona-SAG block plan, section Bounds). The lanes may
+therefore differ by up to 41 cycles with xoff low, and xoff can be held that
+long with aligned lanes. The two share one margin.
+
+Round tags are five bits and repeat every 32 rounds. xoff must not hold a
+round for 16 round times (16 x N/8 = 1,536 core cycles at N = 768) or more
+while records keep arriving. Beyond that the block cannot tell a round from
+the one 32 later. Records 17 to 31 rounds ahead are dropped as strays, and
+records of round T+34 would be taken as T+2 once T has left and sent under a
+round count 32 lower.
+
+These bounds hold for rounds that close by count or by lane order. A short
+round that closes by SKEW_TIMEOUT loses the records of its latest lane that
+come more than SKEW_TIMEOUT cycles after the first record of the next round.
+If xoff is high for X cycles while such a round is sent, the round two ahead
+loses about its first X records on each lane, which are counted as OVERRUN
+drops. The round after the short one then closes by lane order, and every
+round from the third after the short one is full.
+
+A reset in operation can cost rounds as well. The rounds that each reset
+costs, and the writes that software makes after core_rst_n before rounds are
+sent again, are given in the Corona-SAG block plan, section Resets in
+operation.
