@@ -5,6 +5,8 @@ CHECKS_THREADS = 4
 OPENROAD ?= openroad
 PYTHON ?= python3
 SIGNOFF_OUT = build/signoff/$(TOP)
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
 
 # the final layout, its netlist and its parasitics
 # CHECKS_PARASITICS=placement estimates wires from the placement, and CHECKS_CLOCKS=ideal times the ports without
@@ -34,7 +36,7 @@ INSERTION_REPORTS = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock_inser
 signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS)
 	@mkdir -p $(CHECKS_DIR)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) | tee $(CHECKS_DIR)/signoff.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(CHECKS_DIR)/signoff.log; \
 	tail -n 1 $(CHECKS_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) -k final views checks hold_census || status=1; \
 	exit $$status
