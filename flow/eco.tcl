@@ -12,6 +12,7 @@ set_dont_use $dont_use
 set_thread_count $route_threads
 set extract_arguments [list -ext_model_file $platform/rcx_patterns.rules]
 extract_parasitics {*}$extract_arguments -for_timing
+set_shift_hold_references
 source [file join [file dirname [info script]] corner_report.tcl]
 report_corners eco_before
 

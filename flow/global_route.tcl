@@ -32,6 +32,7 @@ proc route_and_check {args} {
 
 route_and_check -congestion_report_file $report_dir/congestion.rpt -congestion_iterations $routing_iterations -verbose
 estimate_parasitics -global_routing
+set_shift_hold_references
 source [file join [file dirname [info script]] corner_report.tcl]
 report_corners global_route_before
 

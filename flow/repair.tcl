@@ -23,6 +23,7 @@ set inbound_buffers [get_cells {port_buffer_rx*_data_* port_buffer_rx*_frame}]
 set_dont_touch $inbound_buffers
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $inbound_buffers]]
 estimate_parasitics -placement
+set_shift_hold_references
 
 # the scan_en port drives the first level of its buffer tree across the whole core, and repair leaves the
 # nets of ports under case analysis alone unless told

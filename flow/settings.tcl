@@ -143,7 +143,6 @@ set clock_hang_trials 6
 # setup is repaired past zero for the wire that routing adds to the estimates
 set repair_setup_margin 15
 set repair_hold_margin 5
-set shift_input_hold_margin 25
 
 # routing
 # global routing capacity kept back on each signal layer for the detailed router. the array's rows crowd the

@@ -156,3 +156,134 @@ changes, on the present constraints and the same placement
 gave 29.3 and 36.3 ps of func setup at SS, 12.1 and 15.0 ps of func hold at
 FF, 6.9 and 8.3 ps of shift hold at FF, and 400.5 to 402.2 against 352.0 to
 352.8 ps of tx_fclk at its pins, all on the flow's own extraction.
+
+Shift hold budgets at the tx pins
+---------------------------------
+
+With the chains stitched by clock branch on the hand-built lane trees (run
+``hold-branch-chains-clocks``), the tx pins were again the worst setup paths,
+at +15.6 ps in the flow and +25.0 ps in sign-off. Every one of the 34 tx data
+and frame pins was driven by a hold buffer (63 in all), which repair had added
+for shift-mode hold at FF, and sign-off then read 28.6 ps of shift hold on
+those pins where a few ps would have served. These lines are from sign-off's
+timing and from a session set up as the flow's ECO stage sets it up, both
+modes with extracted parasitics, on the same layout at FF:
+
+.. code-block:: text
+
+   sign-off    137.66 ^ g_lane[2].u_map_lookup.map_rdata[11]$_DFFE_PP_/CLK
+               145.66   output external delay          28.58 slack (MET)
+   flow        151.36 ^ g_lane[3].u_rx_capture.rise_data[10]$_DFF_P_/CLK
+                -2.19   clock reconvergence pessimism
+               157.18   output external delay          17.71 slack (MET)
+
+Both count the shift output budget (``-min 0``) from a core_clk register near
+the mean arrival, but they differ in two ways. The constraints pick that
+register while they are read, which in the flow is before a stage has
+parasitics, and the flow reads both modes into one session, so the functional
+scenes, where core_clk reaches the core tree alone, took part in the ranking.
+The pick was a lane capture flop with no core_clk arrival in those scenes. The
+larger difference is in the timer itself. Sign-off takes the early arrival at
+the reference register for a hold check (137.7 ps above, against a late
+arrival of 161.0 ps), and the flow's timer takes the late one, less a small
+reconvergence credit. The late arrival comes about 22 ps after the early one
+at FF and about 40 ps after it at SS. For inputs both timers take the early
+arrival, so the shift inputs met only the odd pick, which the flow had covered
+with a hold margin of 25 ps (``shift_input_hold_margin``).
+
+Fix
+---
+
+``flow/corners.tcl`` now sets the hold side of the shift port budgets again
+once a stage has its parasitics (in the repair, global route and ECO stages).
+Over the two shift scenes alone, and without the SRAMs, the inputs count from
+the register whose middle arrival is nearest the mean, as sign-off picks it.
+The outputs count from the register whose late arrival is nearest the mean
+early arrival, so that the flow's timer sees what sign-off sees. The tx beat
+flops are left out of that choice, because a reference on their own branch
+would earn the tx data a reconvergence credit for the whole branch, which
+sign-off does not give. The input margin is removed. On the layout of
+``hold-branch-chains-clocks`` the flow's session then read 30.7 ps on the tx
+pins and 37.5 ps on the shift inputs at FF, against sign-off's 28.6 and 36.4
+ps. The repair margins stay at 5 ps (3 in the ECO), which cover these
+differences.
+
+The run ``shift-hold-budgets`` took the same placed layout (the clock tree
+database is identical) through repair, routing and the ECO stage with four
+threads, and was timed by ``signoff run --only timing``. Times in ps, at SS
+unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - hold-branch-chains-clocks
+     - shift-hold-budgets
+   * - tx output setup (sign-off)
+     - 0
+     - 25.0
+     - 62.0
+   * - tx output hold (sign-off)
+     - 0
+     - 86.7
+     - 63.2
+   * - tx shift hold at FF / SS (sign-off)
+     - 0 / 0
+     - 28.6 / 76.0
+     - 18.3 / 51.6
+   * - Func setup (sign-off)
+     - 0
+     - 25.0
+     - 62.0
+   * - Func hold at FF (sign-off)
+     - 0
+     - 10.3
+     - 14.3
+   * - Shift hold at FF / SS (sign-off)
+     - 0 / 0
+     - 8.8 / 24.8
+     - 8.9 / 23.0
+   * - tx pin window setup / hold, worst lane (own check)
+     - 0 / 0
+     - 25.4 / 86.9
+     - 62.7 / 63.6
+   * - tx_fclk at its pins (own check)
+     - 420
+     - 343.5 to 345.6
+     - 343.8 to 346.0
+   * - Func setup (flow)
+     - 0
+     - 15.6
+     - 52.8
+   * - Hold buffers, all / tx pins / shift inputs (census)
+     -
+     - 1,293 / 63 / 281
+     - 1,081 / 29 / 131
+   * - Cells, design area (um2)
+     -
+     - 63,136, 12,945
+     - 62,875, 12,928
+
+The shift hold figures at FF include the 8 ps uncertainty, and neither run's
+worst shift or functional hold path is on a tx pin. The 29 hold buffers that
+remain on the tx pins stand ahead of the port buffer on all pins but
+tx1_data[8], where one BUFx2 still drives the pin. They appear in the global
+route stage, which also makes the tx drivers stronger (rebuffer624 of
+tx1_data[7] is a BUFx2 after the tree, a BUFx3 after repair and a BUFx6f after
+global route). Which of that stage's repairs does so was not traced. The lane
+skew, rx pin window and insertion checks read as before, within 1.1 ps. The
+SLVT share rose from 2.1 to 2.9% of cells.
+
+On ``shift-hold-budgets`` the sign-off timing group, the census (``PASS  1081
+hold buffers classified``), the tx pin timing, lane skew and clock insertion
+checks at SS and FF, and the flow's scan select check were run, and its
+route DRC report is empty. Not run on it: the rest of the whole sign-off,
+the scan shift simulation, the four-state check, the SLVT and floorplan
+checks, and equivalence of its netlist. The flow's own final timing still
+reads the shift budgets as the constraints pick them, from a register chosen
+without parasitics (a lane capture flop at FF), so its shift hold figure
+(+4.6 ps at FF, on the scan_in pins) is not sign-off's. The scan_out pins
+read 6 ps better in the flow's session than in sign-off (57.4 against 51.5 ps
+at FF on the layout of ``hold-branch-chains-clocks``), which was not traced.
+There they had over 50 ps of hold.
