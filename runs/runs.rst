@@ -142,3 +142,12 @@ unless noted. Records give the cause and fix of each.
      - 0
      - 12,945
      - hold buffers by kind, and scan chains stitched by clock branch
+   * - shift-hold-budgets
+     - routed, GDS, sign-off timing only
+     - +52.8 (sign-off +62.0)
+     - 0
+     - +29.4 (FF +14.7, shift +4.6)
+     - 0
+     - 0
+     - 12,928
+     - clock margins of the routed layout
