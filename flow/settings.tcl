@@ -148,8 +148,10 @@ set repair_hold_margin 5
 # global routing capacity kept back on each signal layer for the detailed router. the array's rows crowd the
 # horizontal layers around (80..126, 52..60) um, most at its east edge where the reads leave for the packer,
 # while the vertical layers stay under a third used. the horizontal layers therefore keep back less, M2 least
-# so since it carries the cells' pins.
-set routing_adjustments {M2 0.2 M3 0.25 M4 0.1 M5 0.25 M6 0.1 M7 0.25}
+# so since it carries the cells' pins. the vertical layers then crowded by a track at the array's center
+# (85..92, 67..69) um, while M5 and M7 carried a fifth of their tracks and M3 under a third, so the vertical
+# layers keep back less, M3 the most of them for the pins it reaches.
+set routing_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.15 M6 0.1 M7 0.15}
 # rounds of rerouting, past the point where two rounds gain little, so that the last crowded edges clear
 set routing_iterations 100
 set route_threads 8
