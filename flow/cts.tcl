@@ -75,10 +75,6 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {test_mode scan_en}} {
     continue
   }
-  set others [lmap iterm [$net getITerms] {$iterm getInst}]
-  if {[llength $others] == 1 && [string match BUF* [[[lindex $others 0] getMaster] getName]]} {
-    continue
-  }
   set box [$bterm getBBox]
   set x [expr {double(min(max([$box xCenter], [$core xMin]), [$core xMax])) / $dbu}]
   set y [expr {double(min(max([$box yCenter], [$core yMin]), [$core yMax])) / $dbu}]
@@ -89,6 +85,17 @@ foreach bterm [$block getBTerms] {
     set cell $clock_pin_buffer
   }
   set buffer_name port_buffer_[string map {[ _ ] _} $name]
+
+  # a buffer that placement repair left alone on the port becomes its port buffer, so that the later repairs
+  # know it and keep it
+  set others [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $others] == 1 && [string match BUF* [[[lindex $others 0] getMaster] getName]]} {
+    set inst [lindex $others 0]
+    $inst rename $buffer_name
+    $inst swapMaster [$db findMaster $cell]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    continue
+  }
   if {[$bterm getIoType] eq "INPUT"} {
     set loads [inputs_on $net]
     move_loads $loads [add_buffer $cell $buffer_name $x $y $net]

@@ -22,6 +22,10 @@ set_dont_touch $clock_cells
 set inbound_buffers [get_cells {port_buffer_rx*_data_* port_buffer_rx*_frame}]
 set_dont_touch $inbound_buffers
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $inbound_buffers]]
+
+# every other port keeps the buffer that sign-off asks for. repair removed some of them as it rebuffered (xoff,
+# the resets, tx data), which left xoff driving its synchronizer and a hold buffer driving each tx pin.
+set_dont_touch [get_cells port_buffer_*]
 estimate_parasitics -placement
 set_shift_hold_references
 
