@@ -115,3 +115,19 @@ proc set_shift_hold_references {} {
   set_output_delay -clock core_clk -reference_pin [dict get $pins $output_reference] -min 0 [all_outputs]
   set_mode func
 }
+
+# nets from each tx data and frame flop to its port buffer, through the inverter between them
+proc tx_output_nets {} {
+  set nets {}
+  foreach buffer [get_cells {port_buffer_tx*_data_* port_buffer_tx*_frame}] {
+    set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+    lappend nets $net
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      if {![get_property $cell is_sequential]} {
+        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+      }
+    }
+  }
+  return $nets
+}

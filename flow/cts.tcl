@@ -298,6 +298,24 @@ while {$frontier ne {}} {
 set core_arrivals [lmap iterm $core_sinks {arrival $iterm}]
 set core_mean [mean $core_arrivals]
 
+# tx branch length
+# the tx lane flops are port registers of core_clk, which sign-off holds near the mean arrival of its registers,
+# and the tree builder decides that mean. the branch gets more stages at its end while the tx flops arrive more
+# than tx_branch_gap before it.
+set tx_net [[[$block findInst clock_tx_$tx_branch_stages] findITerm Y] getNet]
+set stage $tx_branch_stages
+while {$stage < $tx_branch_stages + $tx_branch_extra_stages &&
+       $core_mean - [mean [lmap iterm $tx_sinks {arrival $iterm}]] > $tx_branch_gap} {
+  incr stage
+  set loads [inputs_on $tx_net]
+  lassign [centroid $loads] x y
+  set tx_net [add_buffer $tx_branch_buffer clock_tx_$stage $x $y $tx_net]
+  move_loads $loads $tx_net
+  estimate_parasitics -placement
+}
+puts [format "tx branch of %d stages, tx flops %.1f ps before the register tree's mean" $stage \
+  [expr {$core_mean - [mean [lmap iterm $tx_sinks {arrival $iterm}]]}]]
+
 # delay of a leaf buffer of the register tree, from its input to its output
 set leaf_delays {}
 foreach item $tree {

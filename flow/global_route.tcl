@@ -37,10 +37,14 @@ source [file join [file dirname [info script]] corner_report.tcl]
 report_corners global_route_before
 
 # repairs on the global routes
+# the tx data and frame paths are left to the eco stage for hold, as in the repair stage
+set tx_output_nets [tx_output_nets]
+set_dont_touch $tx_output_nets
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
+unset_dont_touch $tx_output_nets
 detailed_placement
 global_connect
 route_and_check -end_incremental -verbose

@@ -35,8 +35,13 @@ unset_dont_touch [get_nets scan_en]
 repair_design -case_ports
 
 # repairs in both modes at both corners
+# the tx data and frame paths are left to the eco stage for hold. on placement estimates they read about 20 ps
+# worse at FF in shift mode than after extraction, and each buffer added early costs the tx window its delay.
+set tx_output_nets [tx_output_nets]
+set_dont_touch $tx_output_nets
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
+unset_dont_touch $tx_output_nets
 detailed_placement
 optimize_mirroring
 global_connect
