@@ -151,3 +151,39 @@ unless noted. Records give the cause and fix of each.
      - 0
      - 12,928
      - clock margins of the routed layout
+   * - close-xoff-buffer
+     - routed, GDS, sign-off timing only, FAIL
+     - +36.7
+     - 0
+     - +6.6 (shift, FF)
+     - 0
+     - 0
+     - not read
+     - closure of the routed layout with the new round window
+   * - close-port-buffers
+     - routed, GDS, sign-off timing only, FAIL
+     - +45.5
+     - 0
+     - +6.6 (shift, FF)
+     - 0
+     - 0
+     - not read
+     - closure of the routed layout with the new round window
+   * - close-tx-branch
+     - routed, GDS, sign-off timing only
+     - +25.1
+     - 0
+     - +6.1 (shift, FF)
+     - 0
+     - 0
+     - not read
+     - closure of the routed layout with the new round window
+   * - close-tx-eco
+     - routed, GDS, sign-off timing only
+     - +50.2
+     - 0
+     - +6.4 (shift, FF)
+     - 0
+     - 0
+     - not read
+     - closure of the routed layout with the new round window
