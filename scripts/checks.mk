@@ -38,7 +38,7 @@ signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(CHECKS_DIR)/signoff.log; \
 	tail -n 1 $(CHECKS_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(MAKE) -k final views checks hold_census || status=1; \
+	$(MAKE) -k -j 3 final views checks hold_census || status=1; \
 	exit $$status
 
 checks: check_lane_skew check_tx_timing check_clock_insertion link_report check_slvt check_floorplan \
