@@ -10,7 +10,9 @@ flow run that covers the case. Testbench runs are named by their plusargs
 (``+test=NAME``).
 
 A second pass over the fixed plan found five more cases (R1 to R5). They are
-handled the same way.
+handled the same way. A third pass, over the rules added for resets in
+operation (the close by lane order and the skip of an empty round), found
+the cases R6 to R16.
 
 .. list-table::
    :header-rows: 1
@@ -47,15 +49,17 @@ handled the same way.
        as round 12.
      - high
      - A believed tag 2 to 16 ahead of T starts the timers of T and T+1.
-       When they have left, T jumps to the newest tag and the round count
-       advances by the same distance.
+       An empty T leaves at once by a skip, a T with records closes and is
+       sent, and T then jumps to the newest tag. The round count advances by
+       the same distance.
      - ``missing``; the window models
    * - DR4
      - Round 20 never arrived. Its timer started at round 21's first record,
        so it left 211 cycles later and cost rounds 22 to 24 their records.
      - medium
      - Two timers. TIMEOUT runs from T's first record and SKEW_TIMEOUT from
-       T+1's first record; T closes at whichever expires first.
+       T+1's first record, and T closes at whichever expires first. A round
+       with no record is skipped, unsent, at T+1's first counted record.
      - ``missing``; the window models
    * - DR5
      - A lane disabled for a map rewrite either made every round close by
@@ -87,7 +91,8 @@ handled the same way.
        about 488 ps against 420.
      - medium
      - The tx dividers and beat flops hang on an early branch at most 235 ps
-       from the core_clk pin, and every other sink arrives within 80 ps above
+       from the core_clk pin (265 ps once the routed path from the divider to
+       the pin was known), and every other sink arrives within 80 ps above
        it.
      - clock insertion and skew report on the routed layout at SS and FF
    * - DR9
@@ -148,3 +153,92 @@ handled the same way.
      - The specification states one joint limit, S + X at most N/16 - 7
        core cycles.
      - ``access`` (skew of 40.87 cycles against 41, and skew with xoff sharing the bound)
+   * - R6
+     - rx_rst_n held for 1.6 us from round 5. Round 6 stayed open with no
+       record and no timer, rounds 24 to 37 were dropped as strays, and round
+       38 (tag 6) was counted as round 6, so every later header was 32 low.
+     - high
+     - rx_rst_n has a maximum length, 15 x N/8 - 22 core cycles, and the
+       records at the pins must not stop for 15 round times. Beyond that,
+       software recovers with the writes used after core_rst_n.
+     - ``midreset`` (rx_rst_n up to the maximum); longer resets: stated
+       limit, no test
+   * - R7
+     - Lane 7 enabled with its rx_fclk stopped after rx_rst_n, and xoff high
+       for 10 cycles. Lane 7 never moved on, so every round waited for
+       SKEW_TIMEOUT and the round two ahead of each lost its first records.
+     - medium
+     - A lane whose FIFO read side is held is left out of the lane-order
+       test.
+     - ``stopclk`` (stopped lane with xoff)
+   * - R8
+     - An empty round reached in an rx reset met the skip and the close by
+       lane order in the same cycle, and the plan allowed either a header
+       with every mask bit set or nothing.
+     - medium
+     - The plan gives the decision cycle of every close and of the skip, and
+       the skip goes first. An empty round is never sent.
+     - ``missing``; the window models
+   * - R9
+     - A close by lane order is seen three cycles later than a close by
+       count. After an rx_rst_n of 20 ns, a skew of 40 cycles at the pins
+       cost the earliest lane the first record of the round two ahead.
+     - medium
+     - The bound is stated for each close: S + X at most N/16 - 7 after a
+       close by count and N/16 - 10 after a close by lane order, which comes
+       only after records were lost.
+     - ``access`` (skew near the bound)
+   * - R10
+     - Two definitions of a lane enabled in a slot. Under one, no lane was
+       enabled after core reset and the window hung.
+     - medium
+     - One definition: the slot's copy follows CONTROL until the first
+       counted record and then only loses lanes, and a lane is enabled when
+       set in both.
+     - the pipeline model (CONTROL toggles lane 1)
+   * - R11
+     - One record of T+1 with a wrong tag that parity cannot see skipped an
+       empty T after ROUND, and the named round was then dropped as strays.
+       On the latest lane it could also close T early by lane order.
+     - low
+     - Stated limit. Waiting for every lane before a skip would delay every
+       restart round for a fault that costs one round.
+     - stated limit, no test
+   * - R12
+     - FIFOs that wrote again on the last records of the restart round made
+       the round after it lose its first records before the skip or jump
+       applied.
+     - low
+     - The restart round is the latest round at any lane's pins 6 cycles
+       after its FIFO writes again.
+     - ``midreset``
+   * - R13
+     - After core_rst_n an access pending at release could enable the lanes
+       with T = 0, and ROUND was then refused. The named round could also be
+       lost, not short.
+     - low
+     - The recovery starts with a CONTROL write that disables every lane,
+       and the named round is stated as short or lost.
+     - ``midreset``
+   * - R14
+     - A round cut in its departure by core_rst_n might leave its codes in
+       the array for the next round of that slot.
+     - low
+     - Not a fault of the design: core_rst_n clears the slot entries. The
+       plan now says so.
+     - ``midreset`` (core_rst_n of 100 ns in a departure)
+   * - R15
+     - The plan left open whether a far tag starts a slot, whether a round
+       reached by a skip and a jump may close by lane order, when the
+       OVERRUN window starts after a skip, and which lane enables the
+       all-lanes-held close uses.
+     - low
+     - The plan states each as the RTL does it.
+     - ``missing``, ``midreset``; the window models
+   * - R16
+     - After a jump the plan kept a far tag still 2 to 16 ahead, while the
+       design drops every tag.
+     - low
+     - A jump drops every tag, and the lane reports the tag again while its
+       run goes on.
+     - the window models

@@ -174,14 +174,18 @@ Pin timing
      - Inputs arrive and outputs are required at 50% of the reg_clk period.
    * - xoff, resets
      - Asynchronous. Each reset has a minimum length: core_rst_n 100 ns,
-       rx_rst_n 20 ns, reg_rst_n 60 ns.
+       rx_rst_n 20 ns, reg_rst_n 60 ns. rx_rst_n is at most
+       15 x N/8 - 22 core cycles long (1.26 us at N = 768).
    * - Lane phase
      - Enabled lanes may differ in phase by S core cycles, and xoff may be
        high for X cycles while a round is being sent, with S + X at most
        N/16 - 7 (41 at N = 768). Within that bound no record of an open
-       round is lost. xoff must not be held for 16 round times (16 x N/8
-       core cycles) or more while records arrive, because tags repeat every
-       32 rounds.
+       round is lost. After records were lost (a reset or a skipped round)
+       the round that then closes by lane order needs S + X at most
+       N/16 - 10 (38). xoff must not be held for 16 round times
+       (16 x N/8 core cycles) or more while records arrive, and the records
+       must not stop for 15 round times, because tags repeat every 32
+       rounds.
 
 Frames and flits
 ----------------

@@ -63,7 +63,18 @@ tags where the models see two or three. The message model loses at most two
 records or lane rounds in all. The pipeline model allows at most two events in
 all, each a parity error, a state 3 record on lane 1, a repeated record on
 lane 0 or a CONTROL write that toggles lane 1. Timers expire in any cycle
-after they have started, which covers every value of TIMERS.
+after they have started, which covers every value of TIMERS and every close
+by lane order, since such a close takes the timer path and needs a started
+slot.
+
+Both models hold one lane FIFO reset in a run, as a restart event: every
+record of both lanes is lost until the lanes restart at the first record of
+round T+2 (both models) or T+3 (message model). Both models hold the skip:
+an open T that has counted nothing leaves unsent once a far tag is held or
+T+1 has counted a record, and then jumps or advances. The message model
+drains the slot of T before it decides the skip. The pipeline model decides
+it at the plan's cycle and discards the count pulses of a slot that it
+clears, as the RTL does. A jump drops every far tag in both models.
 
 What the models check
 ---------------------
@@ -84,7 +95,8 @@ What the models check
        state, a close while the packer sends. No deadlock, and from every
        state a round can still leave. Covers: a believed far tag, T sent
        with T+1 filled and T+3 believed, a held jump, a short round, a round
-       after a jump.
+       after a jump, an empty round skipped for a far tag and one skipped
+       with T+1 filled.
      - Cycle timing (every message may take any time), lane enables, state 3
        records, repeated records, the map, ROUND writes, tag corruption,
        slot codes, events and history.
@@ -99,8 +111,9 @@ What the models check
        deadlock, and from every state the packer can start again. Covers:
        DR3 (a jump over two rounds after a long pause), DR4 (an empty round
        leaves with T+1 complete), DR5 (a round leaves with lane 1 disabled,
-       and a complete round leaves after it is enabled again), and T sent
-       with T+1 filled and T+3 believed.
+       and a complete round leaves after it is enabled again), T sent with
+       T+1 filled and T+3 believed, and an empty round skipped for a far tag
+       or with T+1 filled.
      - Capture and lane FIFOs (records appear at the window check), the
        xoff synchronizer (the packer may pause in any cycle), tones of N/64
        or more, disabled map entries, type enables, two tones on one
@@ -150,6 +163,14 @@ The packer reads its first row two cycles after the mask is latched. A read
 one cycle earlier still passed and a read in the latch cycle failed, so the
 plan's schedule has one cycle of margin.
 
+Neither model holds the conditions of a close by lane order (which lanes
+have moved on, a held read side, OVERRUN drops of T+2), so they check that
+such a close is safe at any cycle but not that it comes in time. The cost of
+a reset in rounds, the restart round, the maximum rx_rst_n length, lane skew
+and the xoff bound are checked on the RTL by the testbench, not here. Each
+model has one restart, not resets of single lanes or a lane whose rx_fclk
+stops.
+
 Beyond the specification's bound
 --------------------------------
 
@@ -178,14 +199,14 @@ Measured with ``make model`` on two threads:
      - Time
      - Result
    * - window_messages
-     - 4,776,342
-     - 11,801,047
-     - 49 s
+     - 15,033,454
+     - 37,747,941
+     - 176 s
      - no error, every cover hit
    * - window_pipeline
-     - 419,455
-     - 8,191,876
-     - 68 s
+     - 667,034
+     - 13,104,197
+     - 135 s
      - no error, every cover hit
 
 Each check was seen to fail once, on a copy of the model with one rule broken.

@@ -146,7 +146,8 @@ What each reset does alone:
 
 - core_rst_n alone stops the packer at once. The tx lanes drive frame and data
   low and hold tx_fclk low from the third core_clk cycle after assertion
-  until release. The round window returns to T = 0 with both slots empty, the
+  until release. The round window returns to T = 0 with both slots empty,
+  the slot entries of the stabilizer array clear, the
   counters and the previous-outcome register clear, and CONTROL and TIMERS
   take their reset values. Both sides of every lane FIFO reset, so records
   arriving during the reset are lost. The register port does not acknowledge
@@ -155,7 +156,9 @@ What each reset does alone:
 - rx_rst_n alone resets the lane capture, demux and both sides of every lane
   FIFO. The core logic keeps running. Records in the FIFOs are discarded;
   records already read from a FIFO complete normally. Rounds that lose records
-  close by timer with the affected feedlines flagged.
+  close by lane order or by timer with the affected feedlines flagged, and
+  rounds that receive no record are skipped. The rounds that it costs are
+  given under Resets in operation.
 - reg_rst_n alone resets the reg_clk side of the register port. reg_ack falls
   within 2 reg_clk cycles. A write whose request had already reached the core
   side may take effect. The core keeps running.
@@ -363,8 +366,12 @@ Each slot is in one of these states.
      - the round has left; the slot opens at once for the round two ahead
 
 Each slot has, for each of the 64 feedlines, a counter from 0 to N/64 and an
-error bit, a lane enable copy, a started flag and an age counter of 8 bits that
-counts core cycles from the slot's first counted record and stops at 255.
+error bit, a lane enable copy, a started flag and an age counter of 8 bits.
+The slot starts at its first counted record or when a believed far tag starts
+the timers, and its age then counts core cycles and stops at 255. The lane
+enable copy follows the CONTROL lane enables, one cycle late, until the slot
+counts its first record, and after that can only lose lanes. A lane is
+enabled in a slot when it is set both in the slot's copy and in CONTROL.
 
 Closing
 ~~~~~~~
@@ -375,19 +382,57 @@ following holds:
 - its slot has started and every feedline counter of every lane enabled in the
   slot has reached N/64 (close by count);
 - its slot has started and its age has reached TIMEOUT;
-- the slot of T+1 has started and its age has reached SKEW_TIMEOUT.
+- the slot of T+1 has started and its age has reached SKEW_TIMEOUT;
+- records of T+1 have been lost or T was reached by a skip, the slot of T+1
+  has started, and every lane enabled in the slot of T whose lane FIFO read
+  side is running has counted a record of T+1 (close by lane order);
+- its slot has started, at least one lane is enabled in CONTROL, and the lane
+  FIFO read side of every lane enabled in CONTROL is held (also a close by
+  lane order, since no record of T can arrive).
 
-A close by count is seen by the packer three cycles after the last record's
-window check. A close by timer first stops the slot accepting records, then
-takes the mask two cycles later once the records already past the window
-check have been counted, so the packer sees it TIMEOUT + 5 cycles after the
-window check of T's first record (or SKEW_TIMEOUT + 5 after T+1's first
-record).
+A lane FIFO's read side is held while either reset holds it and while it
+waits for the write side, for ever when the lane's rx_fclk has stopped.
+Records of T+1 count as lost when the read side of a lane enabled in CONTROL
+has been held in any cycle since the cycle in which T became round T. They
+also count as lost when a record two rounds ahead of the round T of its
+window check was dropped in the OVERRUN row in a window check from the cycle
+in which the close of the round before T was decided through the cycle in
+which that round left by advancing. A round reached by a skip, with or
+without a jump, is treated as if records of T+1 had been lost. After a jump
+at a departure they count as lost only through a held read side, because the
+dropped records then belong to the new T or to a round that was skipped.
+
+The decisions are timed from the window check of the record that causes
+them, cycle 0. Its count reaches the slot counters, the started flag and the
+lane's record of T+1 in cycle 1 and is seen by the decisions in cycle 2. A
+believed far tag is seen in cycle 2 after the window check of the fourth
+record of the run. A close by count is decided in cycle 2 and seen by the
+packer in cycle 3. A close by timer or by lane order is decided in cycle 2,
+or in the cycle in which the age reaches the timer's value, or in the first
+cycle in which every read side is held. The slot accepts the records checked
+in the decision cycle and none after it, takes the mask two cycles later once
+those records have been counted, and the packer sees the close three cycles
+after the decision. The packer therefore sees it TIMEOUT + 5 cycles after the
+window check of T's first record, SKEW_TIMEOUT + 5 after T+1's first record,
+or 5 cycles after the window check of the first record of T+1 on the last
+running lane to move on. A skip decided in the same cycle goes first, then a
+close by count, then the other closes.
+
+A lane sends every record of a round before any record of the next, so a
+lane that has counted a record of T+1 has no more records of T, and a lane
+whose read side is held sends none. A close by lane order therefore loses no
+record whose tag is correct. It exists for a round whose T+1 lost its first
+records, and for a round reached by a skip, which has usually lost its own
+first records. The skew timer of such a T+1 starts late, so without it T left
+late, the round two ahead lost its first records in turn, and the loss
+repeated in every later round. A lane that stops sending while its read side
+runs (its rx_fclk stopped with no reset since) stays in the test, so such a
+round closes by SKEW_TIMEOUT.
 
 TIMEOUT covers a round that simply stops, and SKEW_TIMEOUT, which runs from the
-first record of T+1, covers lane skew only, so that one missing or short round
-does not damage the next ones. A lane is enabled in a slot when it was enabled
-when the slot opened and is still enabled.
+first record of T+1, covers lane skew only, so that a short round does not
+damage the next ones. A round that receives no record is skipped, as described
+under Leaving and advancing.
 
 Closing latches the 64-bit missing-feedline mask. Bit f is set when feedline f
 is short (counter below N/64), when its error bit is set, or when its lane is
@@ -410,14 +455,30 @@ copy takes the current lane enables. Then:
 - Otherwise T advances by one and the round count by one. The freed slot
   opens for the new T+1.
 
-After either step the newest tag is dropped unless it is still 2 to 16 ahead
-of the new T. The jump is decided in the leave cycle. A count of T+1 that
+After an advance the newest tag is dropped unless it is still 2 to 16 ahead
+of the new T. A jump drops every tag, including one reported in the leave
+cycle, and a lane whose run goes on reports its tag again with its next
+record. The jump is decided in the leave cycle. A count of T+1 that
 arrives in that cycle prevents the jump, and a record of T+1 that is in its
 window check in that cycle is discarded, neither counted nor written nor
 counted as a drop, so no record of T+1 can reach a slot that the jump gives to
 a later round. The jump waits for an empty T+1 slot, so a slot holding data is
 never sent under another round's number: when T+1 holds records it is closed
 and sent as usual, and the jump is considered again when it has left.
+
+An open round T whose slot has counted no record leaves without being sent as
+soon as a newest tag is held or the slot of T+1 has counted a record. This is
+a skip. T then jumps or advances by the rules above, and no header is sent for
+the skipped round, so the round count of the next header shows the gap. The
+skip is decided two cycles after the window check of the record that causes
+it (the fourth far record of a run, or the first counted record of T+1) and
+applies to window checks from the next cycle on. A count of T arriving in
+that cycle prevents the skip, and a skip goes before any close decided in the
+same cycle. A record in its window check in that cycle whose slot is cleared
+is discarded as at a jump. A slot starts only at a counted record or a
+believed far tag, and either one makes an empty T leave by a skip, so a round
+that receives no record is never sent. Until one of them comes it stays open
+with no timer running, for example while the records stop.
 
 T and the round count start at 0 after core reset. Software may write the
 round count (register ROUND) while every lane is disabled, no round is
@@ -433,8 +494,8 @@ Lane enable and disable
 Lane enables are CONTROL bits. A disable applies from the window check of the
 cycle after the write, in both slots, so a disabled lane's feedlines drop out
 of the completion test and are flagged in the mask. An enable applies from the
-next round accepted into an empty slot: a slot follows the lane enables until
-it counts its first record, and after that can only lose lanes. So at reset,
+next round accepted into an empty slot, through the slot's lane enable copy
+described under Round window. So at reset,
 with every lane disabled, the first round takes the lanes enabled when its
 first record arrives. A lane's map SRAM can be read and
 written through the register port only while the lane is disabled.
@@ -444,17 +505,25 @@ Bounds
 
 Records of T+2 are accepted only after T has left. With a round at full rate
 taking N/8 cycles, round T's last record at the latest lane comes S cycles
-after the same point of the earliest lane, and T leaves about 3 + N/16 + 10
-cycles after that record reaches the pins. The earliest lane's first record
-of T+2 reaches the window check about 7 cycles after its pins, N/8 cycles
-after the start of T on that lane. No record is lost while
+after the same point of the earliest lane. After a close by count T leaves
+about 3 + N/16 + 10 cycles after that record reaches the pins. A close by
+lane order is triggered by the lane's first record of T+1, one cycle later,
+and takes two more cycles on the timer path, so T leaves 3 cycles later. The
+earliest lane's first record of T+2 reaches the window check about 7 cycles
+after its pins, N/8 cycles after the start of T on that lane. No record is
+lost while
 
-    S + X <= N/16 - 7 core cycles (41 at N = 768),
+    S + X <= N/16 - 7 core cycles (41 at N = 768) after a close by count,
+    S + X <= N/16 - 10 core cycles (38 at N = 768) after a close by lane order,
 
 where S is the largest phase difference between enabled lanes and X is the
 time during which xoff is high while a round is being sent. The lanes may
 therefore differ by up to N/16 - 7 cycles with xoff low, and xoff can be held
-that long with aligned lanes. The two share one margin.
+that long with aligned lanes. The two share one margin. A round closes by
+lane order only after records were lost (a reset, a lane FIFO restart, a
+skipped round or OVERRUN drops), and with a skew from N/16 - 9 to N/16 - 7
+such a close can cost the earliest lane the first record or two of the round
+two ahead.
 
 Tags repeat every 32 rounds, so xoff must not hold a round for 16 round times
 (16 x N/8 cycles) or more while records keep arriving. Beyond that the block
@@ -462,15 +531,105 @@ cannot tell a round from the one 32 later: records 17 to 31 rounds ahead are
 dropped as strays, and records of round T+34 would be taken as T+2 once T has
 left, so they would leave under a round count 32 lower.
 
+For the same reason the records at the pins must not stop for 15 round times
+(15 x N/8 cycles) or more, whether the readout chip pauses or rx_rst_n holds
+the lanes, as limited under Resets in operation. An open T with no record has
+no timer running, so it waits while records 17 or more rounds ahead are
+dropped as strays, and then takes the round 32 later as its own. Every later
+header then carries a round count 32 too low.
+
 The default timer values follow from the same figures. TIMEOUT resets to
 N/8 + N/16 + 8 cycles (152 at N = 768), the arrival time of a round plus the
 largest skew and margin. SKEW_TIMEOUT resets to N/16 - 8 (40), which is at
 least the skew bound less one and lets a short round close and leave about
 one cycle before the round two ahead arrives. The bound above holds for
-rounds that close by count. A short round that closes by SKEW_TIMEOUT loses
-its latest lane's records that come more than SKEW_TIMEOUT cycles after
-T+1's first record, and xoff while it is sent costs records of the round two
-ahead.
+rounds that close by count or by lane order. A short round that closes by
+SKEW_TIMEOUT loses its latest lane's records that come more than
+SKEW_TIMEOUT cycles after T+1's first record. If xoff is high for X cycles
+while such a round is sent, the round two ahead (T+2) loses about its first
+X records on each lane, as OVERRUN drops. Round T+1 then closes by lane
+order, so T+3 and every later round are full.
+
+Resets in operation
+~~~~~~~~~~~~~~~~~~~
+
+The cost of a reset is counted in rounds at the rx pins, with every enabled
+lane at full rate within the skew bound for a close by lane order and xoff
+low. A round is full when
+its mask flags only the lanes that are disabled, short when it flags more,
+and lost when no header carries its round count. A round that received no
+record is skipped, so it is lost and the round count of the next header shows
+the gap.
+
+reg_rst_n costs no round. The core and the lanes keep running, and every
+round leaves as it would have without the reset.
+
+rx_rst_n drops every record that reaches the pins from its assertion until
+the lane FIFOs write again, about 11 rx_fclk cycles (22 core cycles) after
+release. Records that reached the pins up to 8 core cycles before assertion
+are still in capture or in a lane FIFO and are dropped as well. The restart
+round is the latest round that any enabled lane has at its pins 6 core cycles
+after its FIFO writes again. The margin of 6 cycles covers the records that a
+skip or a jump needs before it applies, so a round that ends within them
+makes the next round the restart round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rx_rst_n
+     - Short or lost
+     - Full from
+   * - up to 15 x N/8 - 22 core cycles (1,418 cycles, 1.26 us at N = 768)
+     - every round with a record at the pins from 8 core cycles before
+       assertion until the FIFOs write again, and the restart round
+     - the round after the restart round
+
+If round T has started, it closes by lane order as soon as every enabled
+lane is in reset. A later round that received records before the reset
+closes by lane order once every running lane has moved on. A round that
+received no record is skipped at the first counted record of the round after
+it, or two cycles after the fourth record of a far run, whichever comes
+first, so the restart round is never held back by the departure of an empty
+round. A lane whose rx_fclk has stopped stays held after the reset and is
+left out of the lane-order test, so the other lanes lose nothing to it.
+
+The maximum length keeps the restart within 15 round times of assertion, so
+the restart round and the one after it are at most 16 ahead of T and a far
+run can form. A longer rx_rst_n breaks the limit on stopped records under
+Bounds. Software then recovers as after core_rst_n, with the writes listed
+below.
+
+With xoff high during the departure of a short round, the round two ahead
+of it can lose its first records as stated under Bounds.
+
+core_rst_n stops the packer at once, so a round being sent at assertion is
+cut and the rest of it is never sent. It clears both slots and their entries
+in the stabilizer array, the previous-outcome register, CONTROL, ROUND and
+TIMERS, so every round not yet sent is lost and no entry of the cut round is
+sent later. The lanes stay disabled until software enables them. The map
+SRAMs keep their contents. After release, software makes these writes in
+this order:
+
+1. CONTROL with every lane disabled, because an access that was pending at
+   release is performed on the reset state and may have enabled lanes.
+2. TIMERS, if it uses values other than the reset values.
+3. ROUND, with the count of the round that will be at the pins when the
+   CONTROL write below is performed, or of a later round at most 15 ahead.
+   Each write takes up to 8 reg_clk cycles, so software adds the time of
+   both writes when it chooses the count. ROUND must not name a round that
+   has already ended at the pins. A refused write is repeated until it is
+   accepted.
+4. CONTROL, with the lane and type enables.
+
+Records whose window check comes before the last CONTROL write is performed
+are dropped without a count, and these include the records at the pins up to
+about 7 cycles before it. If ROUND names the round at the pins at that write,
+that round is short, or lost when none of its records is counted before the
+first record of the next round, and the next one is full. If it names a later round, the
+rounds before it are dropped as strays and the named round is the first full
+one. The first round sent after core_rst_n takes its events against a cleared
+previous-outcome register, so its events equal its outcomes. The round count
+in the headers continues from the value written to ROUND.
 
 Stabilizer array
 ----------------
@@ -829,7 +988,7 @@ Clock trees
      - The tx dividers and beat flops hang on a dedicated branch taken right
        after the root buffer. Every other sink, the SRAMs included, is
        balanced to arrive within 80 ps above that branch.
-     - tx branch at most 235 ps, all sinks at most 315 ps, tx_fclk at the pins
+     - tx branch at most 265 ps, all sinks at most 315 ps, tx_fclk at the pins
        under 420 ps
    * - rxI_fclk
      - Pin buffer, clock mux, then the capture flops on one buffer, with one
@@ -843,10 +1002,16 @@ Clock trees
      - Pin buffer, clock mux, small tree.
      - none beyond timing
 
-tx_fclk at the pin is the core_clk delay to the divider plus about 110 ps of
-clock-to-output and 60 ps of port buffer into the 8.2 fF load (a 3 fF PHY pin
-and 30 um of wire at 0.173 fF/um). With 5% derate the divider's clock must
-arrive by 235 ps for tx_fclk to stay under 420 ps.
+tx_fclk at the pin is the core_clk delay to the divider plus its
+clock-to-output, an inverter and the port buffer into the 8.2 fF load (a 3 fF
+PHY pin and 30 um of wire at 0.173 fF/um). The first estimate of that path was
+170 ps, which gave a branch of at most 235 ps. On the routed layout the path
+takes about 110 ps at SS, so the branch may take 265 ps and still leave tx_fclk
+10% under its 420 ps limit. The tx flops are also port registers of core_clk,
+which sign-off holds within 5% of the period (44.4 ps) of the mean arrival of
+the core_clk registers. The tree builder sets that mean, so once the tree is
+built the branch is lengthened by up to two stages while its flops arrive more
+than 20 ps before the mean on placement estimates.
 
 The inbound hold check bounds the capture clock, because data changes 200 ps
 after each rx_fclk edge. The late capture clock may exceed the early data

@@ -76,6 +76,7 @@ type
     started: array [slot_t] of boolean;
     entry: array [slot_t] of array [lane_t] of array [tone_t] of count_t;
     newest: tag_t;
+    skipping: boolean;
     acks: ack_t;
     closed: closed_t;
     closed_valid: boolean;
@@ -95,6 +96,7 @@ type
     round: array [lane_t] of count_t;
     tone: array [lane_t] of tone_t;
     losses: loss_t;
+    restarted: boolean;
   end;
 
 var
@@ -342,7 +344,7 @@ begin
     window.state[s] := OPEN;
     broadcast(FREE, s);
   endfor;
-  prune_newest();
+  undefine window.newest;
   shift_rounds();
 end;
 
@@ -353,6 +355,21 @@ begin
   endif;
   return is_far(window.newest, tag_of(window.count))
        & slot_empty(1 - slot_of(window.count));
+end;
+
+-- An open round T that has counted no record leaves without being sent once
+-- a far tag is held or T+1 has counted a record.
+function skip_wanted(): boolean;
+var
+  far_held: boolean;
+begin
+  if isundefined(window.newest) then
+    far_held := false;
+  else
+    far_held := is_far(window.newest, tag_of(window.count));
+  endif;
+  return slot_empty(slot_of(window.count))
+       & (far_held | !slot_empty(1 - slot_of(window.count)));
 end;
 
 -- A jump is decided only after slot T+1 has been drained. A count of T+1
@@ -434,7 +451,17 @@ begin
       window.acks := window.acks + 1;
       if window.acks = LANES then
         window.acks := 0;
-        latch_mask(slot);
+        if !window.skipping then
+          latch_mask(slot);
+        elsif slot_empty(slot) then
+          window.skipping := false;
+          packer.last_sent := window.count;
+          leave(slot);
+        else
+          window.skipping := false;
+          window.state[slot] := OPEN;
+          broadcast(REOPEN, slot);
+        endif;
       endif;
     case HELD:
       window.acks := window.acks + 1;
@@ -546,6 +573,7 @@ begin
       window.fill[s][l] := 0;
     endfor;
   endfor;
+  window.skipping := false;
   window.acks := 0;
   window.closed_valid := false;
   window.leaves := 0;
@@ -558,6 +586,7 @@ begin
     source.tone[l] := 0;
   endfor;
   source.losses := LOSSES;
+  source.restarted := false;
 end;
 
 -- records from the readout chip
@@ -585,6 +614,25 @@ ruleset l: lane_t do
   begin
     source.losses := source.losses - 1;
     source.round[l] := (source.round[l] + 1) % COUNTS;
+  end;
+end;
+
+-- A lane FIFO reset loses every record until the lanes restart, here at the
+-- first record of round T+2 or T+3, past every lane.
+ruleset k: 2..3 do
+  rule "lanes restart after a reset"
+    !source.restarted
+    & forall l: lane_t do
+        (window.count + k + COUNTS - source.round[l]) % COUNTS >= 1
+        & (window.count + k + COUNTS - source.round[l]) % COUNTS <= k + LAG
+      endforall
+  ==>
+  begin
+    source.restarted := true;
+    for l: lane_t do
+      source.round[l] := (window.count + k) % COUNTS;
+      source.tone[l] := 0;
+    endfor;
   end;
 end;
 
@@ -647,11 +695,23 @@ end;
 -- closing T
 
 rule "round T closes"
-  window.state[slot_of(window.count)] = OPEN
+  window.state[slot_of(window.count)] = OPEN & !skip_wanted()
   & (window.started[slot_of(window.count)] | window.started[1 - slot_of(window.count)])
 ==>
 begin
   window.state[slot_of(window.count)] := DRAINING;
+  window.acks := 0;
+  broadcast(CLOSE, slot_of(window.count));
+end;
+
+-- The slot of T is drained before the skip is decided, since a count of T can
+-- still be on its way.
+rule "empty round T is skipped"
+  window.state[slot_of(window.count)] = OPEN & skip_wanted()
+==>
+begin
+  window.state[slot_of(window.count)] := DRAINING;
+  window.skipping := true;
   window.acks := 0;
   broadcast(CLOSE, slot_of(window.count));
 end;
@@ -716,6 +776,12 @@ cover "jump held for a drain of T+1"
 
 cover "round leaves short"
   packer.busy & (packer.mask[0] | packer.mask[1]);
+
+cover "empty round skipped for a far tag"
+  window.skipping & slot_empty(0) & slot_empty(1);
+
+cover "empty round skipped with T+1 filled"
+  window.skipping & !slot_empty(1 - slot_of(window.count));
 
 cover "round leaves after a jump"
   packer.busy & !isundefined(packer.last_sent)

@@ -91,6 +91,7 @@ type
     tone: array [lane_t] of tone_t;
     events: event_t;
     disabled_once: boolean;
+    restarted: boolean;
   end;
 
 var
@@ -421,11 +422,25 @@ begin
   endfor;
   source.events := EVENTS;
   source.disabled_once := false;
+  source.restarted := false;
 end;
 
-ruleset action0: action_t; action1: action_t; expire: boolean; pause: boolean; control: control_t do
+-- a lane FIFO reset has lost every record until the lanes restart at round
+-- T+2, past every lane
+function restart_allowed(restart: boolean): boolean;
+begin
+  return !restart
+       | (!source.restarted
+          & forall l: lane_t do
+              (window.count + 2 + COUNTS - source.round[l]) % COUNTS >= 1
+              & (window.count + 2 + COUNTS - source.round[l]) % COUNTS <= 2 + LAG
+            endforall);
+end;
+
+ruleset action0: action_t; action1: action_t; expire: boolean; pause: boolean; control: control_t; restart: boolean do
 rule "core cycle"
   cost(action0) + cost(action1) + (control = KEEP ? 0 : 1) <= source.events
+  & restart_allowed(restart) & (!restart | action0 = IDLE & action1 = IDLE)
   & (!pause | packer.phase != READY | window.state[window.count % 2] = CLOSED
      | window.state[window.count % 2] = DRAINING)
   & (!expire | window.started[0] | window.started[1])
@@ -448,6 +463,8 @@ var
   hold: boolean;
   jumping: boolean;
   held: boolean;
+  skipping: boolean;
+  skip_jump: boolean;
   action: action_t;
   stabilizer: stabilizer_t;
 begin
@@ -483,9 +500,23 @@ begin
     mask := window.mask;
   endif;
 
+  -- An open T that has counted nothing leaves without being sent once a far
+  -- tag is held or T+1 has counted a record. Records of a cleared slot still
+  -- in the window check in this cycle are discarded. A jump drops every far
+  -- tag, including one reported in the same cycle.
+  skipping := window.state[t_slot] = OPEN
+            & forall l: lane_t do window.fill[t_slot][l] = 0 & !counting[t_slot][l] endforall
+            & ((!isundefined(old_newest) & is_far(old_newest, window.tag))
+               | exists l: lane_t do window.fill[next_slot][l] > 0 endexists);
+  skip_jump := false;
+  if skipping & !isundefined(old_newest) then
+    skip_jump := is_far(old_newest, window.tag)
+               & forall l: lane_t do window.fill[next_slot][l] = 0 & !counting[next_slot][l] endforall;
+  endif;
+
   -- close by count or by either timer
   closing := false;
-  if window.state[t_slot] = OPEN then
+  if window.state[t_slot] = OPEN & !skipping then
     if window.started[t_slot]
        & forall l: lane_t do
            !(window.lane_copy[t_slot][l] & lane[l].enable) | window.fill[t_slot][l] = TONES
@@ -644,6 +675,26 @@ begin
     endswitch;
   endif;
 
+  if skipping then
+    for l: lane_t do
+      if lane[l].count.valid & (lane[l].count.slot = t_slot | skip_jump) then
+        clear_pulse(lane[l].count);
+      endif;
+    endfor;
+    clear_slot(t_slot, counting);
+    if skip_jump then
+      clear_slot(next_slot, counting);
+      window.count := (window.count + ahead(old_newest, window.tag)) % COUNTS;
+      window.tag := old_newest;
+      open_slot(t_slot, enable_next);
+      open_slot(next_slot, enable_next);
+      undefine window.newest;
+    else
+      advance(t_slot, enable_next);
+    endif;
+    packer.last_sent := (window.count + COUNTS - 1) % COUNTS;
+  endif;
+
   -- leaving, advance and jump
   if leaving then
     clear_slot(t_slot, counting);
@@ -665,7 +716,7 @@ begin
       window.tag := old_newest;
       open_slot(t_slot, enable_next);
       open_slot(next_slot, enable_next);
-      prune_newest();
+      undefine window.newest;
     else
       window.state[next_slot] := OPEN;
       advance(t_slot, enable_next);
@@ -675,6 +726,13 @@ begin
   -- readout chip and register port
   next_record(0, action0);
   next_record(1, action1);
+  if restart then
+    source.restarted := true;
+    for l: lane_t do
+      source.round[l] := (window.count + 2) % COUNTS;
+      source.tone[l] := 0;
+    endfor;
+  endif;
   if control != KEEP then
     source.events := source.events - 1;
     if !enable_next[1] then
@@ -711,6 +769,18 @@ liveness "a round can always leave"
 cover "DR3 two rounds skipped by a jump"
   packer.phase = HEADER0 & !isundefined(packer.last_sent)
   & (packer.count + COUNTS - packer.last_sent) % COUNTS = 3;
+
+cover "empty round skipped for a far tag"
+  window.state[0] = OPEN & window.state[1] = OPEN & !isundefined(window.newest)
+  & forall l: lane_t do window.fill[0][l] = 0 & window.fill[1][l] = 0 & !lane[l].count.valid endforall;
+
+cover "empty round skipped with T+1 filled"
+  window.state[window.count % 2] = OPEN
+  & (window.fill[1 - window.count % 2][0] > 0 | window.fill[1 - window.count % 2][1] > 0)
+  & forall l: lane_t do
+      window.fill[window.count % 2][l] = 0
+      & !(lane[l].count.valid & lane[l].count.slot = window.count % 2)
+    endforall;
 
 cover "DR4 an empty round leaves with T+1 complete"
   packer.phase = HEADER0

@@ -76,11 +76,13 @@ module corona_sag #(
   logic [7:0]   count_slot;
   logic [23:0]  count_feedline;
   logic [7:0]   count_error;
+  logic [7:0]   lane_running;
   logic [7:0]   far_valid;
   logic [39:0]  far_tag;
   logic [7:0]   drop_parity;
   logic [7:0]   drop_stray;
   logic [7:0]   drop_overrun;
+  logic [7:0]   drop_next;
   logic [7:0]   drop_late;
   logic [7:0]   drop_duplicate;
   logic [7:0]   write_valid;
@@ -175,6 +177,7 @@ module corona_sag #(
       .rx_rst_n(rx_rst_n),
       .core_reset_n(core_reset_n),
       .write_word(capture_word),
+      .read_running(lane_running[lane]),
       .rec_valid(rec_valid),
       .rec_data(rec_data)
     );
@@ -207,6 +210,7 @@ module corona_sag #(
       .drop_parity(drop_parity[lane]),
       .drop_stray(drop_stray[lane]),
       .drop_overrun(drop_overrun[lane]),
+      .drop_next(drop_next[lane]),
       .drop_late(drop_late[lane]),
       .drop_duplicate(drop_duplicate[lane]),
       .write_valid(write_valid[lane]),
@@ -229,6 +233,8 @@ module corona_sag #(
     .count_slot(count_slot),
     .count_feedline(count_feedline),
     .count_error(count_error),
+    .drop_next(drop_next),
+    .lane_running(lane_running),
     .far_valid(far_valid),
     .far_tag(far_tag),
     .round_write(round_write),

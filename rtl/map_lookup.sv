@@ -28,6 +28,7 @@ module map_lookup #(
   output logic        drop_parity,
   output logic        drop_stray,
   output logic        drop_overrun,
+  output logic        drop_next,
   output logic        drop_late,
   output logic        drop_duplicate,
   output logic        write_valid,
@@ -132,6 +133,7 @@ module map_lookup #(
       drop_parity <= 1'b0;
       drop_stray <= 1'b0;
       drop_overrun <= 1'b0;
+      drop_next <= 1'b0;
       drop_late <= 1'b0;
       drop_duplicate <= 1'b0;
     end else begin
@@ -139,6 +141,7 @@ module map_lookup #(
       drop_parity <= parity_drop;
       drop_stray <= stray_drop;
       drop_overrun <= overrun_drop;
+      drop_next <= overrun_drop & (distance == 5'd2);
       drop_late <= late_drop;
       drop_duplicate <= duplicate_drop;
     end

@@ -10,6 +10,8 @@ module round_window #(
   input  logic [7:0]  count_slot,
   input  logic [23:0] count_feedline,
   input  logic [7:0]  count_error,
+  input  logic [7:0]  drop_next,
+  input  logic [7:0]  lane_running,
   input  logic [7:0]  far_valid,
   input  logic [39:0] far_tag,
   input  logic        round_write,
@@ -46,12 +48,14 @@ module round_window #(
   logic [63:0]            feedline_error [2];
   logic [7:0]             lane_copy [2];
   logic [1:0]             started;
+  logic [7:0]             moved [2];
   logic [1:0]             filled;
   logic [7:0]             age [2];
 
   logic [63:0]            increment [2];
   logic [63:0]            error_set [2];
   logic [1:0]             slot_counts;
+  logic [7:0]             lane_counts [2];
   logic                   far_start;
   logic [7:0]             enabled [2];
   logic [63:0]            missing [2];
@@ -60,9 +64,17 @@ module round_window #(
   logic                   this_slot;
   logic                   next_slot;
   logic                   count_close;
+  logic                   lane_close;
+  logic                   next_dropped;
+  logic                   late_open;
+  logic                   left;
+  logic                   lane_restart;
+  logic                   lanes_down;
   logic                   timer_close;
   logic                   write_allowed;
   logic                   jump;
+  logic                   skip;
+  logic                   leaving;
   logic [4:0]             jump_distance;
   logic [4:0]             far_distance [8];
   logic [14:0]            ahead;
@@ -87,6 +99,9 @@ module round_window #(
         error_set[slot][line] = increment[slot][line] & count_error[line / 8];
       end
       slot_counts[slot] = |increment[slot];
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_counts[slot][lane] = |increment[slot][8 * lane +: 8];
+      end
     end
   end
 
@@ -105,7 +120,14 @@ module round_window #(
   end
 
   assign count_close = complete[this_slot];
-  assign timer_close = (started[this_slot] & (age[this_slot] >= timeout)) | (started[next_slot] & (age[next_slot] >= skew_timeout));
+
+  // After records of T+1 were lost, in a lane FIFO reset or because its slot opened late, T closes once
+  // every running lane of T has moved on to T+1. The skew timer would start late and the loss would repeat.
+  // A lane whose FIFO read side is held sends nothing, so it is left out rather than block the close.
+  // While every enabled lane is in reset no record of T can arrive, so T closes at once.
+  assign lane_close = (late_open & started[next_slot] & ((enabled[this_slot] & lane_running & ~moved[next_slot]) == 8'd0)) |
+                      (lanes_down & started[this_slot]);
+  assign timer_close = (started[this_slot] & (age[this_slot] >= timeout)) | (started[next_slot] & (age[next_slot] >= skew_timeout)) | lane_close;
 
   // newest far tag
   // Held as a thermometer of its distance ahead of T (bit k for a distance of k + 2 or more), so
@@ -135,20 +157,26 @@ module round_window #(
   end
 
   assign jump = ahead[0] & ~filled[next_slot] & ~slot_counts[next_slot];
+  assign skip = ~filled[this_slot] & ~slot_counts[this_slot] & (ahead[0] | filled[next_slot]);
   // A slot that holds records keeps them in the array, so a round write waits until both have left.
   assign write_allowed = (lane_enable == 8'd0) & (phase == PHASE_OPEN) & ~filled[0] & ~filled[1];
 
   // round phase
   // A close by timer stops acceptance first and takes the mask two cycles later, once the records
   // already past the window check have reached the counters.
+  // An open round that has counted nothing leaves without being sent once a far tag is held or T+1 has
+  // counted a record, so the time of a departure is never spent on an empty round.
   always_comb begin
     phase_next = phase;
     round_count_next = round_count;
     ahead_next = ahead_merged;
     clear = 2'b00;
     mask_load = 1'b0;
+    leaving = 1'b0;
     if (phase == PHASE_OPEN) begin
-      if (count_close) begin
+      if (skip) begin
+        leaving = 1'b1;
+      end else if (count_close) begin
         phase_next = PHASE_CLOSED;
         mask_load = 1'b1;
       end else if (timer_close) begin
@@ -164,6 +192,9 @@ module round_window #(
         phase_next = PHASE_SENDING;
       end
     end else if (send_done) begin
+      leaving = 1'b1;
+    end
+    if (leaving) begin
       phase_next = PHASE_OPEN;
       clear[this_slot] = 1'b1;
       if (jump) begin
@@ -203,6 +234,28 @@ module round_window #(
     end
   end
 
+  // records of T+2 dropped while T is closed or sent, records lost in a lane FIFO reset, or a skipped round
+  // After a jump the dropped records belong to the new T or a round skipped, so they do not count.
+  assign lane_restart = (lane_enable & ~lane_running) != 8'd0;
+  assign lanes_down = (lane_enable != 8'd0) & ((lane_enable & lane_running) == 8'd0);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || (round_write && write_allowed)) begin
+      next_dropped <= 1'b0;
+      late_open <= 1'b0;
+      left <= 1'b0;
+    end else begin
+      left <= clear[this_slot] & ~jump;
+      if (clear[this_slot]) begin
+        next_dropped <= 1'b0;
+        late_open <= (~jump & (next_dropped | (|drop_next))) | lane_restart | (phase == PHASE_OPEN);
+      end else begin
+        next_dropped <= next_dropped | ((phase != PHASE_OPEN) & (|drop_next));
+        late_open <= late_open | (left & (|drop_next)) | lane_restart;
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (mask_load) begin
       close_mask <= missing[this_slot];
@@ -217,6 +270,7 @@ module round_window #(
           feedline_count[slot][line] <= '0;
         end
         feedline_error[slot] <= '0;
+        moved[slot] <= '0;
         started[slot] <= 1'b0;
         filled[slot] <= 1'b0;
         age[slot] <= 8'd0;
@@ -225,6 +279,7 @@ module round_window #(
           feedline_count[slot][line] <= feedline_count[slot][line] + COUNT_WIDTH'(increment[slot][line]);
         end
         feedline_error[slot] <= feedline_error[slot] | error_set[slot];
+        moved[slot] <= moved[slot] | lane_counts[slot];
         started[slot] <= started[slot] | slot_counts[slot] | far_start;
         filled[slot] <= filled[slot] | slot_counts[slot];
         if (started[slot] && age[slot] != 8'd255) begin

@@ -5,6 +5,7 @@ module rx_fifo (
   input  logic        rx_rst_n,
   input  logic        core_reset_n,
   input  logic [33:0] write_word,
+  output logic        read_running,
   output logic        rec_valid,
   output logic [15:0] rec_data
 );
@@ -133,6 +134,7 @@ module rx_fifo (
 
   assign read_reset_n = core_reset_n & rx_reset_core_n;
   assign read_run = read_reset_n & write_ready_core;
+  assign read_running = read_run;
 
   always_ff @(posedge read_clock) begin
     read_ready <= read_reset_n;
