@@ -96,7 +96,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 18,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -109,7 +109,8 @@
       "+test=tagwrap",
       "+test=disable",
       "+test=collide",
-      "+test=access"
+      "+test=access",
+      "+test=midreset"
     ]
   },
   "spec": "doc/plan.rst",

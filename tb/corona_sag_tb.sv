@@ -1061,10 +1061,11 @@ module corona_sag_tb;
     m.configure(n);
   endtask
 
-  // four far records start the timers of the empty slots opened by a reset or
-  // ROUND write, so the empty round T leaves and T jumps two ahead
+  // four far records after a reset or ROUND write skip the empty round T, and T jumps two ahead
   task automatic primer(int t_count);
     int lane = first_lane(run_lanes, 0);
+    int target = (t_count + 2) & 24'hFFFFFF;
+    bit [31:0] d;
     beat_t b;
     for (int k = 0; k < 4; k++) begin
       b.frame = 1;
@@ -1073,7 +1074,13 @@ module corona_sag_tb;
       b.guar = 0;
       lane_q[lane].push_back(b);
     end
-    wait_done(t_count);
+    cycles(20);
+    reg_read(12'h002, d);
+    for (int k = 0; k < 20 && d[23:0] != target; k++) begin
+      cycles(20);
+      reg_read(12'h002, d);
+    end
+    if (d[23:0] != target) fail($sformatf("round count %0d after the far records, expected %0d", d[23:0], target));
     cycles(12);
   endtask
 
@@ -1345,6 +1352,39 @@ module corona_sag_tb;
     stop_traffic();
     wait_quiet(300);
     for (int k = 0; k < 5; k++) reg_check(12'h010 + k, 0);
+
+    // lane 7 stopped and then reset, so its read side stays held and it is left out of the
+    // lane-order test. Every round then closes by lane order, and xoff high during a departure
+    // within the bound for such a close (skew plus xoff up to 38 cycles) costs only lane 7's feedlines.
+    start_traffic(next_round, offsets);
+    wait_rounds_out(2);
+    stop_lane_clock(7);
+    cycles(rng.range(10, 60));
+    rx_reset_pulse(20.0 + rng.range(0, 10));
+    wait_rounds_out(4);
+    begin
+      int c = last_done_count + 1;
+      int first = c;
+      for (int x = 5; x <= 32; x += 9) begin
+        wait_header(c);
+        cycles(2);
+        xoff_high(x);
+        c += 3;
+      end
+      wait_done(c, 3000);
+      for (int k = first; k <= c; k++) begin
+        obs_round_c o = sent_round(k);
+        bit [63:0] mask = (o == null) ? '1 : mask_of(o);
+        if (o == null || mask != {8'hFF, 56'h0})
+          fail($sformatf("stopped lane 7: round %0d %s (mask %016h), only lane 7 may be flagged", k,
+                         (o == null) ? "lost" : "sent", mask));
+      end
+      $display("stopped lane 7: rounds %0d to %0d checked, with xoff 5 to 32 cycles in departures", first, c);
+    end
+    run_rounds(1);
+    stop_traffic();
+    start_lane_clock(7, 0);
+    wait_quiet(300);
   endtask
 
   // all lanes of a mask stop and restart together, keeping their queued beats
@@ -1460,6 +1500,8 @@ module corona_sag_tb;
 
   task automatic run_missing();
     int offsets[8];
+    int skipped_rounds[3] = '{4, 7, 8};
+    int kept_rounds[3] = '{5, 6, 9};
     bit [31:0] d;
     run_lanes = 8'b0011_1100;
     traffic_lanes = 8'hFF;
@@ -1486,6 +1528,30 @@ module corona_sag_tb;
     wait (xoff === 1'b0);
     wait_done(13, 6000);
     run_rounds(5);
+
+    // the missing rounds are skipped, so no header carries their counts
+    foreach (skipped_rounds[i]) if (sent_round(skipped_rounds[i]) != null)
+      fail($sformatf("missing round %0d was sent", skipped_rounds[i]));
+    foreach (kept_rounds[i]) if (sent_round(kept_rounds[i]) == null)
+      fail($sformatf("round %0d after a missing round was not sent", kept_rounds[i]));
+
+    // lanes aligned, and a lane reset of about three round times. The rounds that receive no
+    // record are skipped, and the rounds after the restart round are full.
+    begin
+      int aligned[8] = '{default: 0};
+      int required[int];
+      int allowed[int];
+      int r;
+      stop_traffic();
+      wait_quiet(100);
+      start_traffic(next_round, aligned, 1);
+      wait_rounds_out(3);
+      at_round_offset(40, r);
+      rx_reset_pulse(250.0);
+      for (int c = r; c <= r + 4; c++) allowed[c] = 1;
+      wait_done(r + 7, 3000);
+      void'(judge_rounds("missing: aligned lanes, rx_rst_n 250 ns", r - 1, r + 7, required, allowed));
+    end
 
     // a round that stops half way, with nothing after it, closed by a shorter TIMEOUT
     reg_write(12'h003, {16'h0, 8'(m.default_skew()), 8'(m.default_timeout() - 40)});
@@ -1562,8 +1628,8 @@ module corona_sag_tb;
     far_trial(t_count, 3, 4, 4, 6, 8, 0);
 
     // two believed tags at neighbouring distances, one after the other in both orders,
-    // the second from each lane in turn. A short SKEW_TIMEOUT lets each empty round go sooner.
-    reg_write(12'h003, {16'h0, 8'd12, 8'(m.default_timeout())});
+    // the second from each lane in turn. A short TIMEOUT sends each round of four records sooner.
+    reg_write(12'h003, {16'h0, 8'd12, 8'd40});
     for (int lane = 0; lane < 8; lane++) begin
       far_trial(t_count, 2, (lane + 1) % 8, 2, lane, 8, 0);
       for (int h = 2; h < 16; h++) begin
@@ -1597,9 +1663,10 @@ module corona_sag_tb;
     reg_read(12'h002, d);
   endtask
 
-  // records of T+1 make T advance by one, and the held tag is then jumped to when T+1
-  // leaves, or dropped when it is no longer 2 ahead
+  // records of T+1 and a run of a tag held ahead of T, from two lanes at once. Whichever comes
+  // first, the empty round T is skipped and T ends at the held tag or just past it.
   task automatic held_trial(ref int t_count, input int held, int lane);
+    int start = t_count;
     for (int k = 0; k < 6; k++) begin
       beat_t b;
       b.frame = 1;
@@ -1609,15 +1676,25 @@ module corona_sag_tb;
       lane_q[(lane + 3) % 8].push_back(b);
     end
     far_records(lane, t_count + held, 4);
-    wait_done(t_count + 1, 3000);
-    t_count = (t_count + ((held > 2) ? held : 2)) & 24'hFFFFFF;
-    if (held == 2) begin
-      // nothing holds the timers of the empty round T now, so it waits for records
-      far_records(lane, t_count + 2, 4);
-      wait_done(t_count, 3000);
-      t_count = (t_count + 2) & 24'hFFFFFF;
-    end
+    settle_round(t_count, m.timeout + 60);
+    if (((t_count - start) & 24'hFFFFFF) < held || ((t_count - start) & 24'hFFFFFF) > held + 2)
+      fail($sformatf("held tag %0d ahead of round %0d left T at %0d", held, start, t_count));
+
+    // an empty T with a run two ahead is skipped at once
+    start = t_count;
+    far_records(lane, t_count + 2, 4);
+    settle_round(t_count, 40);
+    if (t_count != ((start + 2) & 24'hFFFFFF)) fail($sformatf("run two ahead of empty round %0d left T at %0d", start, t_count));
     cycles(4);
+  endtask
+
+  // wait until nothing is sent for the given number of cycles, then take T from ROUND
+  task automatic settle_round(ref int t_count, input int idle);
+    bit [31:0] d;
+    cycles(30);
+    wait_quiet(idle);
+    reg_read(12'h002, d);
+    t_count = d[23:0];
   endtask
 
   task automatic far_records(int lane, int tag, int count);
@@ -1631,18 +1708,29 @@ module corona_sag_tb;
     end
   endtask
 
-  // with both slots empty, a believed far tag starts the timers, the empty round T
-  // closes by SKEW_TIMEOUT and T jumps to the further tag
+  // with both slots empty, the first believed far tag skips the empty round T and T jumps to it.
+  // The second run then skips again when it is 2 or more ahead of the new T, lands in its T+1 or T
+  // (a round sent by TIMEOUT) when it is 1 or 0 ahead, and is dropped as a stray when it is behind.
+  // With no gap the two runs may be believed in either order.
   task automatic far_trial(ref int t_count, input int d1, int l1, int d2, int l2, int gap, bit hold, int count = 4);
+    int start = t_count;
+    int step;
+    bit sent = (d2 - d1 == 0) || (d2 - d1 == 1) || count > 4;
+    bit ok;
     if (hold) fork
       xoff_high(150);
     join_none
     far_records(l1, t_count + d1, count);
     cycles(gap);
     far_records(l2, t_count + d2, count);
-    wait_done(t_count, 3000);
-    t_count = (t_count + ((d1 > d2) ? d1 : d2)) & 24'hFFFFFF;
-    cycles(4);
+    settle_round(t_count, sent ? m.timeout + 60 : 40);
+    if (count > 4) return;
+    step = (t_count - start) & 24'hFFFFFF;
+    if (d2 >= d1 + 2) ok = step == d2;
+    else if (d2 >= d1) ok = step == d1 + 1 || step == d1 + 2 || (d2 == d1 && step == d1);
+    else ok = step == d1;
+    if (gap < 8) ok = ok || step == d1 || step == d2;
+    if (!ok) fail($sformatf("far runs %0d and %0d ahead of round %0d left T at %0d", d1, d2, start, t_count));
   endtask
 
   task automatic run_disable();
@@ -1734,7 +1822,8 @@ module corona_sag_tb;
     reg_check(12'h004, 0);
     reg_check(12'h002, 500);
 
-    // a record counted in the slot of T+1 alone refuses a round write, with no round closing
+    // records of T+1 skip the empty round T. Disabling every lane then closes round 501 at once,
+    // and a round write while xoff holds it in the packer is refused.
     reg_write(12'h001, {22'h0, 2'b11, run_lanes});
     for (int k = 0; k < 6; k++) begin
       beat_t b;
@@ -1745,13 +1834,18 @@ module corona_sag_tb;
       lane_q[lane].push_back(b);
     end
     cycles(30);
+    fork
+      xoff_high(400);
+    join_none
+    wait (xoff === 1'b1);
     reg_write(12'h001, {22'h0, 2'b11, 8'h00});
+    cycles(20);
     reg_write(12'h002, 700);
     reg_check(12'h004, 32'h2);
-    reg_check(12'h002, 500);
+    reg_check(12'h002, 501);
     reg_write(12'h004, 32'h2);
 
-    // round 500 closes by the skew timer, 501 at once after it, and the write goes through
+    // round 501 leaves after xoff, and the write goes through
     wait_done(501, 2000);
     cycles(10);
     reg_write(12'h002, 700);
@@ -1870,12 +1964,13 @@ module corona_sag_tb;
     reg_write(12'h011, 5);
     reg_check(12'h011, 0);
 
-    // ROUND refused while a round is being sent, then performed when quiet
+    // ROUND refused while a round is being sent, then performed when quiet. Round T holds a few
+    // records, so the far tag that follows closes it by the skew timer instead of skipping it.
     begin
       beat_t b;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 8; k++) begin
         b.frame = 1;
-        b.data = make_record(0, k, c + 2, 0);
+        b.data = make_record(0, k % 4, (k < 4) ? c : c + 2, 0);
         b.round = -1;
         b.guar = 0;
         lane_q[0].push_back(b);
@@ -1896,6 +1991,242 @@ module corona_sag_tb;
     reg_write(12'h002, 32'h0012_3456);
     reg_check(12'h002, 32'h0012_3456);
     reg_check(12'h004, 0);
+  endtask
+
+  // resets in operation
+
+  function automatic real round_start(int c, int lane);
+    longint key = longint'(c & 24'hFFFFFF) * 8 + lane;
+    return first_rec_t.exists(key) ? first_rec_t[key] : INF;
+  endfunction
+
+  // round c has a record at the pins of an enabled lane between lo and hi
+  function automatic bit round_in(int c, real lo, real hi);
+    for (int l = 0; l < 8; l++) begin
+      real s = round_start(c, l);
+      if (run_lanes[l] && s < INF && s <= hi && round_start(c + 1, l) > lo) return 1;
+    end
+    return 0;
+  endfunction
+
+  // 0 full, 1 short, 2 lost
+  function automatic int round_cost(int c, output bit [63:0] mask);
+    obs_round_c o = sent_round(c);
+    bit [63:0] enabled = 0;
+    mask = 0;
+    if (o == null) return 2;
+    for (int l = 0; l < 8; l++) if (run_lanes[l]) enabled[8 * l +: 8] = 8'hFF;
+    mask = mask_of(o);
+    return ((mask & enabled) == 0) ? 0 : 1;
+  endfunction
+
+  // rounds in required must be short or lost, rounds in allowed may be, and every other round must be
+  // full. Returns the count of rounds that break this, and reports them when told to.
+  function automatic int judge_rounds(string what, int first, int last, int required[int], int allowed[int],
+                                      bit report = 1);
+    string text = "";
+    int bad = 0;
+    for (int c = first; c <= last; c++) begin
+      bit [63:0] mask;
+      int cost = round_cost(c, mask);
+      bit ok = allowed.exists(c) || cost == 0;
+      text = {text, (cost == 0) ? "F" : (cost == 1) ? "S" : "L"};
+      if (required.exists(c) && cost == 0) begin
+        if (report) fail($sformatf("%s: round %0d is full, although the reset costs it records", what, c));
+        bad++;
+      end
+      if (!ok) begin
+        bad++;
+        if (report) fail($sformatf("%s: round %0d is %s (mask %016h), which the reset may not cost", what, c,
+                                   (cost == 1) ? "short" : "lost", mask));
+      end
+    end
+    if (report) $display("%s: rounds %0d to %0d %s", what, first, last, text);
+    return bad;
+  endfunction
+
+  task automatic at_round_offset(int offset, output int r);
+    r = next_round;
+    while (!first_rec_t.exists(longint'(r) * 8)) @(posedge core_clk);
+    wait_core_cycle(first_rec_t[longint'(r) * 8] + offset);
+  endtask
+
+  // the rounds that a lane reset may cost: those with a record at the pins from 8 cycles before
+  // assertion, which may still be in capture or a FIFO, until the FIFOs write again, and the restart
+  // round. Every later round is full.
+  function automatic void rx_cost(int r, int restart, int first, int last, real t_assert, real t_release,
+                                  ref int required[int], ref int allowed[int]);
+    required.delete();
+    allowed.delete();
+    for (int c = first; c <= last; c++) begin
+      if (round_in(c, t_assert - 7.0, t_release + 16.0)) required[c] = 1;
+      if (round_in(c, t_assert - 9.0, t_release + 28.0) && c <= restart) allowed[c] = 1;
+    end
+    for (int c = r; c <= restart; c++) allowed[c] = 1;
+  endfunction
+
+  // a lane reset of len_ns at offset cycles into round r at lane 0, optionally with xoff high for
+  // xoff_cycles while the restart round departs
+  task automatic rx_trial(int offset, real len_ns, int xoff_cycles);
+    int r;
+    int restarts[$];
+    int first;
+    int last;
+    int best;
+    int best_bad;
+    real t_assert;
+    real t_release;
+    at_round_offset(offset, r);
+    t_assert = now_cyc();
+    rx_reset_pulse(len_ns);
+    t_release = now_cyc();
+    cycles(40);
+
+    // the restart round is the latest at the pins of any lane 6 cycles after the FIFOs write again,
+    // which they do about 22 cycles after release. Where a round boundary falls within that
+    // tolerance both rounds are tried.
+    for (int c = r - 1; c <= r + 16; c++) if (round_in(c, t_release + 25.0, t_release + 31.0)) restarts.push_back(c);
+    if (restarts.size() == 0) begin
+      fail($sformatf("midreset rx_rst_n %0.0f ns at +%0d of round %0d: no round at the pins after release", len_ns, offset, r));
+      return;
+    end
+    if (xoff_cycles > 0) begin
+      wait_header(restarts[0]);
+      cycles(2);
+      xoff_high(xoff_cycles);
+    end
+    first = r - 2;
+    last = restarts[$] + 6;
+    wait_done(last, 3000);
+    cycles(20);
+
+    best = 0;
+    best_bad = 1 << 30;
+    foreach (restarts[k]) begin
+      int required[int];
+      int allowed[int];
+      int restart = restarts[k];
+      int bad;
+
+      rx_cost(r, restart, first, last, t_assert, t_release, required, allowed);
+      bad = judge_rounds("", first, last, required, allowed, 0);
+      if (bad < best_bad) begin
+        best = k;
+        best_bad = bad;
+      end
+    end
+    begin
+      int required[int];
+      int allowed[int];
+      int restart = restarts[best];
+      rx_cost(r, restart, first, last, t_assert, t_release, required, allowed);
+      void'(judge_rounds($sformatf("midreset rx_rst_n %0.0f ns at +%0d of round %0d%s, restart round %0d", len_ns, offset, r,
+                                   (xoff_cycles > 0) ? $sformatf(", xoff %0d cycles", xoff_cycles) : "", restart),
+                         first, last, required, allowed));
+    end
+  endtask
+
+  // reg_rst_n cutting a read, then an access in the next reg_clk cycle: no round is lost
+  task automatic reg_trial(int offset);
+    int r;
+    int required[int];
+    int allowed[int];
+    bit [31:0] d;
+    at_round_offset(offset, r);
+    fork
+      reg_read(12'h002, d);
+      begin
+        #(1.5 * reg_ps / 1000.0);
+        reg_reset_pulse(60.0 + rng.range(0, 20));
+      end
+    join
+    reg_read(12'h001, d);
+    wait_done(r + 3, 3000);
+    void'(judge_rounds($sformatf("midreset reg_rst_n at +%0d of round %0d", offset, r), r - 2, r + 3, required, allowed));
+  endtask
+
+  // core_rst_n at offset cycles into round r. Software then disables every lane, writes TIMERS
+  // (optionally), and early in a round q writes ROUND with the round at the pins plus ahead, and CONTROL.
+  task automatic core_trial(int offset, int ahead, bit timers);
+    int r;
+    int q;
+    int named;
+    int first_sent;
+    int required[int];
+    int allowed[int];
+    bit [31:0] d;
+    string what;
+    at_round_offset(offset, r);
+    void'(judge_rounds($sformatf("midreset core_rst_n at +%0d of round %0d, rounds sent before it", offset, r),
+                       r - 3, last_done_count, required, allowed));
+    for (int c = r - 2; c <= r + ahead + 8; c++) unprot[c & 24'hFFFFFF] = 1;
+    core_reset_pulse(100.0 + rng.range(0, 40));
+    reg_write(12'h001, {22'h0, 2'b11, 8'h00});
+    if (timers) reg_write(12'h003, {16'h0, 8'(m.default_skew()), 8'(m.default_timeout())});
+
+    // both writes take at most 16 reg_clk cycles, well inside a round
+    q = next_round;
+    while (!first_rec_t.exists(longint'(q) * 8)) @(posedge core_clk);
+    wait_core_cycle(first_rec_t[longint'(q) * 8] + 4);
+    named = (q + ahead) & 24'hFFFFFF;
+    reg_write(12'h002, named);
+    reg_write(12'h001, {22'h0, 2'b11, run_lanes});
+    reg_check(12'h004, 0);
+    wait_done(named + 3, 3000 + 100 * ahead);
+    cycles(20);
+    reg_read(12'h011, d);
+
+    // nothing before the named round is sent, and the round count continues from it
+    first_sent = -1;
+    foreach (sent_rounds[c]) if (first_sent < 0) first_sent = c;
+    what = $sformatf("midreset core_rst_n at +%0d of round %0d, ROUND %0d written in round %0d", offset, r, named, q);
+    if (first_sent != named) fail($sformatf("%s: first round sent after the reset is %0d", what, first_sent));
+    if (ahead == 0) begin
+      required[q] = 1;
+      allowed[q] = 1;
+    end
+    void'(judge_rounds(what, named, named + 3, required, allowed));
+  endtask
+
+  task automatic run_midreset();
+    int offsets[8];
+    run_lanes = 8'hFF;
+    traffic_lanes = 8'hFF;
+    make_map();
+    bring_up(0, 0, 1);
+    random_offsets(offsets, 3);
+    start_traffic(2, offsets);
+    wait_done(3);
+
+    // lane reset at its minimum and up to about one round, in each part of a round
+    rx_trial(4, 20.0, 0);
+    rx_trial(48, 20.0, 0);
+    rx_trial(90, 20.0, 0);
+    rx_trial(30, 60.0, 0);
+    rx_trial(70, 85.0, 0);
+    rx_trial(92, 85.0, 0);
+
+    // over two round times, and up to the longest reset that keeps the restart within 15 round times
+    rx_trial(20, 200.0, 0);
+    rx_trial(60, 330.0, 0);
+    rx_trial(35, 700.0, 0);
+    rx_trial(80, 1200.0, 0);
+
+    // xoff while the short round departs, within the skew bound
+    rx_trial(50, 20.0, n / 16 - 7 - 6);
+    rx_trial(10, 85.0, n / 16 - 7 - 6);
+
+    // register port reset
+    reg_trial(10);
+    reg_trial(50);
+    reg_trial(90);
+
+    // core reset, and the round named by ROUND at the pins, later, and at most 15 ahead
+    core_trial(30, 0, 0);
+    core_trial(80, 2, 1);
+    core_trial(55, 15, 0);
+    stop_traffic();
+    wait_quiet(300);
   endtask
 
   // window boundary cases
@@ -1973,7 +2304,7 @@ module corona_sag_tb;
   // four good records of r+2, so T jumps to r+2 when r leaves unless lane L's one record of r+1,
   // pushed offset cycles after the first header flit of r, was counted first
   task automatic jump_trial(int r, int offset, int lanes[3], int fl, int tone);
-    int waited = 0;
+    int t_count;
     fork
       xoff_high(rpl + 60);
     join_none
@@ -1995,17 +2326,13 @@ module corona_sag_tb;
     wait_core_cycle(header_launch[r & 24'hFFFFFF] + offset);
     push_record(lanes[2], fl, tone, r + 1, 2, r + 1, 0);
 
-    // a tag four ahead lets the round after r leave, and T then jumps past r+3
+    // a tag four ahead closes a round r+1 that counted the record by SKEW_TIMEOUT, or skips the
+    // empty round r+2 after a jump. T then jumps to r+4.
     wait_done(r);
     cycles(16);
     far_records(lanes[0], r + 4, 4);
-    while (!done_t.exists((r + 1) & 24'hFFFFFF) && !done_t.exists((r + 2) & 24'hFFFFFF)) begin
-      @(posedge core_clk);
-      if (++waited > 3000) begin
-        fail($sformatf("jump boundary: no round sent after round %0d", r));
-        break;
-      end
-    end
+    settle_round(t_count, 60);
+    if (t_count != ((r + 4) & 24'hFFFFFF)) fail($sformatf("jump boundary: T at %0d after round %0d, expected %0d", t_count, r, r + 4));
     cycles(8);
   endtask
 
@@ -2073,6 +2400,7 @@ module corona_sag_tb;
   // it sent in r, is pushed offset cycles after the first header flit of r.
   task automatic clear_trial(int r, int offset, int lanes[3], int fl, int tone, inout int over_last, output int over);
     int drained;
+    int t_count;
     fork
       xoff_high(rpl + 40);
     join_none
@@ -2087,9 +2415,11 @@ module corona_sag_tb;
     wait_done(r + 1);
     read_drops(12'h012, over_last, over);
 
-    // four records of r+4 start the timers of r+2 and r+3, and T jumps to r+4 after r+2 leaves
+    // four records of r+4 start the timers of r+2 and r+3, and T jumps to r+4 after r+2 leaves.
+    // Without the record, r+2 is empty and is skipped.
     far_records(lanes[0], r + 4, 4);
-    wait_done(r + 2);
+    settle_round(t_count, 60);
+    if (t_count != ((r + 4) & 24'hFFFFFF)) fail($sformatf("tone map clear: T at %0d after round %0d, expected %0d", t_count, r, r + 4));
     read_drops(12'h012, over_last, drained);
     cycles(8);
   endtask
@@ -2125,7 +2455,7 @@ module corona_sag_tb;
       int c = trial_round[i];
       obs_round_c own = sent_round(c + 2);
       bit present = leak_flag(own, stab);
-      if (own == null) fail($sformatf("tone map clear: round %0d not sent", c + 2));
+      if (own == null && drops[i] == 0) fail($sformatf("tone map clear: round %0d neither sent nor its record dropped", c + 2));
       if (leak_flag(sent_round(c + 1), stab) || leak_flag(sent_round(c + 3), stab))
         fail($sformatf("tone map clear: record of round %0d shows under another round", c + 2));
       if (present == (drops[i] != 0) || drops[i] > 1)
@@ -2281,6 +2611,7 @@ module corona_sag_tb;
       "disable": run_disable();
       "collide": run_collide();
       "access": run_access();
+      "midreset": run_midreset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

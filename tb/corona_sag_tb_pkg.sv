@@ -156,6 +156,7 @@ package corona_sag_tb_pkg;
     real close_lo;
     real close_hi;
     int next_id;
+    bit by_skip;
     bit counted_c;
     bit counted_m;
     byte recv[8][128];
@@ -185,6 +186,7 @@ package corona_sag_tb_pkg;
       close_lo = INF;
       close_hi = INF;
       next_id = -1;
+      by_skip = 0;
       counted_c = 0;
       counted_m = 0;
       for (int l = 0; l < 8; l++) begin
@@ -313,6 +315,13 @@ package corona_sag_tb_pkg;
     int far_run_m[8];
     count_ev_t count_evs[$];
     bit window_valid;
+    real next_drop_lo[$];
+    real next_drop_hi[$];
+    int prune_limit = 4096;
+    int pend_kind;           // skip that may have happened: -2 none, -1 advance, else the tag jumped to
+    int pend_t;
+    int pend_n;
+    real pend_lo;
 
     // output side
     obs_round_c obs_all[$];
@@ -342,6 +351,7 @@ package corona_sag_tb_pkg;
       next_rec_id = 0;
       next_round_id = 0;
       window_valid = 0;
+      pend_kind = -2;
       nt_c = -1;
       for (int l = 0; l < 8; l++) begin
         group_of_lane[l] = l;
@@ -597,6 +607,26 @@ package corona_sag_tb_pkg;
       return c;
     endfunction
 
+    // the context after a skip that is not yet certain
+    function ctx_t pend_ctx();
+      ctx_t c = cur_ctx();
+      c.t_count = rounds[pend_t].count;
+      c.id_t = pend_t;
+      c.id_n = pend_n;
+      c.st_t = rounds[pend_t].state;
+      c.st_n = rounds[pend_n].state;
+      c.en_t = rounds[pend_t].en_copy & ~rounds[pend_t].dis_during;
+      c.en_n = rounds[pend_n].en_copy & ~rounds[pend_n].dis_during;
+      return c;
+    endfunction
+
+    function void drop_pending();
+      if (pend_kind == -2) return;
+      if (pend_kind >= 0 && rounds[pend_t].state == 0) rounds[pend_t].state = 3;
+      if (rounds[pend_n].state == 0) rounds[pend_n].state = 3;
+      pend_kind = -2;
+    endfunction
+
     function void push_trans(real lo, real hi, ctx_t prior);
       trans_t t;
       t.x_lo = lo;
@@ -637,6 +667,7 @@ package corona_sag_tb_pkg;
     function void open_both(int count, real lo, real hi);
       round_c a;
       round_c b;
+      drop_pending();
       if (rounds.exists(id_t) && rounds[id_t].state == 0) rounds[id_t].state = 3;
       if (rounds.exists(id_n) && rounds[id_n].state == 0) rounds[id_n].state = 3;
       t_count = count & 24'hFFFFFF;
@@ -793,6 +824,11 @@ package corona_sag_tb_pkg;
       one.delete();
       classify(r, cur_ctx(), one);
       foreach (one[j]) add_unique(fates, one[j]);
+      if (pend_kind != -2 && r.w_hi >= pend_lo) begin
+        one.delete();
+        classify(r, pend_ctx(), one);
+        foreach (one[j]) add_unique(fates, one[j]);
+      end
 
       // within the specification's bound a record of an open round is never
       // lost to the window, so the window losses give way to acceptance.
@@ -830,6 +866,119 @@ package corona_sag_tb_pkg;
         add_unique(fates, none);
       end
       apply_fates(r, fates);
+      check_skip(r);
+    endfunction
+
+    // an open round T that has counted nothing leaves unsent once a newest tag is held or T+1 has
+    // counted a record, two cycles after the window check of that record. When T may have counted
+    // a record, the skip stays pending: later records are judged with and without it until the next
+    // header shows which happened.
+    function void check_skip(record_c r);
+      round_c t;
+      round_c nx;
+      real lo;
+      int chosen = -2;
+      if (!window_valid || !rounds.exists(id_t) || !rounds.exists(id_n)) return;
+      t = rounds[id_t];
+      nx = rounds[id_n];
+      if (t.state != 0 || t.counted_c) return;
+      lo = r.w_lo;
+      foreach (nx.counted[i]) if (nx.counted[i].w_lo < lo) lo = nx.counted[i].w_lo;
+      if (nx.counted_c) chosen = -1;
+      else if (!nx.counted_m && nt_c >= 0 && nt_p.size() == 0 && ahead(nt_c) inside {[2:16]}) chosen = nt_c;
+      if (chosen != -2 && t.counted.size() == 0) begin
+        skip_apply(chosen, lo + 1.0, r.w_hi + 3.0);
+        return;
+      end
+
+      // a count of T+1 or a newest tag that is not certain
+      if (chosen == -2) begin
+        if (nx.counted_m) chosen = -1;
+        else begin
+          if (nt_c >= 0 && ahead(nt_c) inside {[2:16]}) chosen = nt_c;
+          foreach (nt_p[i]) if (ahead(nt_p[i]) inside {[2:16]} && (chosen < 0 || ahead(nt_p[i]) > ahead(chosen))) chosen = nt_p[i];
+        end
+      end
+      if (chosen == -2) return;
+
+      // a further tag believed while a skip is pending replaces its step. The slot that the old
+      // step gave to T+1 is kept when the new step lands on it.
+      if (pend_kind != -2) begin
+        int old_step = (pend_kind < 0) ? 1 : ahead(pend_kind);
+        if (chosen >= 0 && ahead(chosen) > old_step) begin
+          int target = (t_count + ahead(chosen)) & 24'hFFFFFF;
+          bit keep = (rounds[pend_n].count == target);
+          if (pend_kind >= 0 && rounds[pend_t].state == 0) rounds[pend_t].state = 3;
+          if (!keep && rounds[pend_n].state == 0) rounds[pend_n].state = 3;
+          if (keep) pend_t = pend_n;
+          else begin
+            round_c a = new_round(target, lane_en, pend_lo, INF);
+            pend_t = a.id;
+          end
+          begin
+            round_c b = new_round(target + 1, lane_en, pend_lo, INF);
+            pend_n = b.id;
+          end
+          pend_kind = chosen;
+          note($sformatf("round %0d may be skipped with a step of %0d", t_count, ahead(chosen)));
+        end
+        return;
+      end
+      pend_kind = chosen;
+      pend_lo = lo + 1.0;
+      if (chosen < 0) begin
+        pend_t = id_n;
+      end else begin
+        round_c a = new_round(t_count + ahead(chosen), lane_en, lo + 1.0, INF);
+        pend_t = a.id;
+      end
+      begin
+        round_c b = new_round(rounds[pend_t].count + 1, lane_en, lo + 1.0, INF);
+        pend_n = b.id;
+      end
+      note($sformatf("round %0d may be skipped from %0.1f ns (step %0d)", t_count, ns(pend_lo), (chosen < 0) ? 1 : ahead(chosen)));
+    endfunction
+
+    function void skip_apply(int chosen, real lo, real hi);
+      ctx_t prior = cur_ctx();
+      round_c nr;
+      bit use_pending = (pend_kind != -2 && pend_kind == chosen);
+      if (pend_kind != -2 && !use_pending) note($sformatf("pending step to %0d replaced by %0d", pend_kind, chosen));
+      if (use_pending && pend_lo < lo) lo = pend_lo;
+      if (!use_pending) drop_pending();
+      pend_kind = -2;
+      note($sformatf("round %0d skipped between %0.1f and %0.1f ns", t_count, ns(lo), ns(hi)));
+      rounds[id_t].state = 3;
+      if (chosen < 0) begin
+        t_count = (t_count + 1) & 24'hFFFFFF;
+        id_t = id_n;
+        rounds[id_t].bec_lo = lo;
+        rounds[id_t].bec_hi = hi;
+        rounds[id_t].by_skip = 1;
+        if (use_pending) nr = rounds[pend_n];
+        else nr = new_round(t_count + 1, lane_en, lo, hi);
+        nr.open_hi = hi;
+        id_n = nr.id;
+      end else begin
+        int d = ahead(chosen);
+        jumps_seen++;
+        if (rounds.exists(id_n)) rounds[id_n].state = 3;
+        t_count = (t_count + d) & 24'hFFFFFF;
+        if (use_pending) nr = rounds[pend_t];
+        else nr = new_round(t_count, lane_en, lo, hi);
+        nr.open_hi = hi;
+        nr.bec_lo = lo;
+        nr.bec_hi = hi;
+        nr.by_skip = 1;
+        id_t = nr.id;
+        if (use_pending) nr = rounds[pend_n];
+        else nr = new_round(t_count + 1, lane_en, lo, hi);
+        nr.open_hi = hi;
+        id_n = nr.id;
+      end
+      count_event(t_count, lo, hi);
+      filter_newest();
+      push_trans(lo, hi, prior);
     endfunction
 
     function int counter_of(fate_kind_t k);
@@ -879,6 +1028,14 @@ package corona_sag_tb_pkg;
         end else all_far = 0;
       end
       update_far(r, any_far, all_far, far_t);
+      if (any_far && ahead(far_t) inside {[1:3]}) begin
+        next_drop_lo.push_back(r.w_lo);
+        next_drop_hi.push_back(r.w_hi);
+        if (next_drop_lo.size() > 256) begin
+          void'(next_drop_lo.pop_front());
+          void'(next_drop_hi.pop_front());
+        end
+      end
 
       // round effects
       foreach (fates[i]) begin
@@ -1006,6 +1163,17 @@ package corona_sag_tb_pkg;
         return 1;
       end
       r = rounds[id_t];
+
+      // a skip that the model could not place on its own
+      for (int k = 0; k < 3 && r.count != o.count && !r.counted_c && r.state == 0; k++) begin
+        int d = (o.count - r.count) & 24'hFFFFFF;
+        real from = (pend_kind != -2 && pend_lo > r.bec_lo) ? pend_lo : r.bec_lo;
+        if (d == 1) skip_apply(-1, from, o.c_lo);
+        else if (d >= 2 && d <= 16 && !rounds[id_n].counted_c) skip_apply(o.count & 31, from, o.c_lo);
+        else break;
+        r = rounds[id_t];
+      end
+      drop_pending();
       if (r.count != o.count) begin
         fail($sformatf("round sent at %0.1f ns carries count %0d, expected round T = %0d", ns(o.t[0]), o.count, r.count));
       end
@@ -1018,6 +1186,7 @@ package corona_sag_tb_pkg;
       r.state = 1;
       r.close_lo = o.c_lo;
       r.close_hi = o.c_hi;
+
       r.next_id = id_n;
       r.en_close = r.en_copy & ~r.dis_during & lane_en;
       for (int l = 0; l < 8; l++) begin
@@ -1112,9 +1281,12 @@ package corona_sag_tb_pkg;
         nxt = (o.index + 1 < obs_all.size()) ? obs_all[o.index + 1] : null;
         if (nxt == null || nxt.epoch != o.epoch) begin
           foreach (items[i]) if (items[i].kind == IT_CORE_RESET && items[i].epoch == epoch) return do_leave_apply(o, r, -1);
-          // no round followed for longer than any timer: whichever step was
-          // taken left nothing to send
-          if (horizon > o.l_hi + 255 + 3 + npay + 40) return do_leave_apply(o, r, -1);
+          // no round followed for longer than any timer, so T+1 counted nothing: T jumped to a
+          // tag that was certainly held, or advanced to an empty round
+          if (horizon > o.l_hi + 255 + 3 + npay + 40) begin
+            if (!nx.counted_c && nt_c >= 0 && ahead(nt_c) inside {[2:16]}) return do_leave_apply(o, r, nt_c);
+            return do_leave_apply(o, r, -1);
+          end
           return 0;
         end
         begin
@@ -1124,6 +1296,18 @@ package corona_sag_tb_pkg;
           foreach (options[i]) begin
             if (options[i] == -1 && d == 1) chosen = -1;
             if (options[i] >= 0 && options[i] == tg && d == ahead(tg)) chosen = tg;
+          end
+          // an empty round reached by the leave may have been skipped before the next header,
+          // so the step is the furthest one that falls short of the header's count
+          if (chosen == -2) begin
+            int best = 0;
+            foreach (options[i]) begin
+              int step = (options[i] < 0) ? 1 : ahead(options[i]);
+              if (step < d && step > best) begin
+                best = step;
+                chosen = options[i];
+              end
+            end
           end
           if (chosen == -2) begin
             fail($sformatf("after round %0d the next round sent is %0d, which no admissible step gives", r.count, nxt.count));
@@ -1402,6 +1586,55 @@ package corona_sag_tb_pkg;
       return ts[f - 1];
     endfunction
 
+    // earliest close by lane order. It needs records of T+1 lost, in a lane FIFO reset since the round
+    // became T or as an overrun two ahead since it opened, and then every lane of the slot to have
+    // counted a record of T+1, or every lane FIFO in reset at once.
+    function real lane_order_early(round_c rd, obs_round_c o);
+      real first_at[8];
+      real t_lost = INF;
+      real t_down = INF;
+      real t_moved = -INF;
+      bit [7:0] lanes = rd.en_copy;
+      foreach (fifo_wins[i]) begin
+        fifo_win_t w = fifo_wins[i];
+        // a stopped clock after a reset keeps the read side held until it runs again
+        if ((w.lane_mask & lanes) == 0) continue;
+        if (w.t_a - 2.0 > o.c_hi || w.t_r + RESTART_HI + D_HI < rd.bec_lo - 2.0) continue;
+        if (w.t_a < t_lost) t_lost = (w.t_a > rd.bec_lo) ? w.t_a : rd.bec_lo;
+        if ((w.lane_mask & lanes) == lanes && w.t_a < t_down) t_down = w.t_a;
+      end
+      foreach (next_drop_lo[i]) begin
+        if (next_drop_hi[i] < rd.open_lo - 2.0 || next_drop_lo[i] > o.c_hi) continue;
+        if (next_drop_lo[i] < t_lost) t_lost = next_drop_lo[i];
+      end
+      if (rd.by_skip && rd.bec_lo < t_lost) t_lost = rd.bec_lo;
+      if (t_lost >= INF) return INF;
+      for (int l = 0; l < 8; l++) first_at[l] = INF;
+      if (rounds.exists(rd.next_id)) begin
+        round_c nx = rounds[rd.next_id];
+        foreach (nx.counted[i]) begin
+          int l = nx.counted[i].feed / 8;
+          if (nx.counted[i].state != 2 && nx.counted[i].w_lo < first_at[l]) first_at[l] = nx.counted[i].w_lo;
+        end
+      end
+      // a lane whose FIFO read side is held does not hold the close back
+      for (int l = 0; l < 8; l++) begin
+        bit held = 0;
+        foreach (fifo_wins[i]) begin
+          fifo_win_t w = fifo_wins[i];
+          if (w.lane_mask[l] && w.t_a - 2.0 <= o.c_hi && w.t_r + RESTART_HI + D_HI >= rd.bec_lo - 2.0) held = 1;
+        end
+        if (!lanes[l] || held || (rd.dis_during[l] && rd.dis_lo[l] < o.c_hi)) continue;
+        if (first_at[l] > t_moved) t_moved = first_at[l];
+      end
+      if (t_moved < t_lost) t_moved = t_lost;
+      if (t_down < INF) begin
+        if (rd.start_lo > t_down) t_down = rd.start_lo;
+        if (t_down < t_moved) t_moved = t_down;
+      end
+      return t_moved;
+    endfunction
+
     function void check_close_and_latency(round_c rd, obs_round_c o);
       real comp_lo;
       real comp_hi;
@@ -1456,6 +1689,10 @@ package corona_sag_tb_pkg;
       early = comp_lo;
       if (t_to_lo < early) early = t_to_lo;
       if (t_sk_lo < early) early = t_sk_lo;
+      begin
+        real t_lane = lane_order_early(rd, o);
+        if (t_lane < early) early = t_lane;
+      end
       late = comp_hi;
       if (rd.start_hi < INF && rd.start_hi + rd.to_max < late) late = rd.start_hi + rd.to_max;
       if (nx_hi < INF && nx_hi + rd.sk_max < late) late = nx_hi + rd.sk_max;
@@ -1570,6 +1807,7 @@ package corona_sag_tb_pkg;
           bit [7:0] new_en = a.wdata[7:0];
           bit [7:0] gone = lane_en & ~new_en;
           bit [7:0] come = new_en & ~lane_en;
+          bit [7:0] old_en = lane_en;
           prior = cur_ctx();
           lane_en = new_en;
           // an open slot takes an enabled lane until it counts its first record. A slot opened
@@ -1578,7 +1816,7 @@ package corona_sag_tb_pkg;
             foreach (rounds[id]) begin
               round_c r = rounds[id];
               if ((id == id_t || id == id_n) && r.state == 0) begin
-                case (first_count(r, a.t_req, a.t_ack))
+                case (first_count(r, a.t_req, a.t_ack, old_en))
                   0: begin
                     r.en_copy |= come;
                     r.dis_during &= ~come;
@@ -1598,6 +1836,12 @@ package corona_sag_tb_pkg;
           end
           z_en = a.wdata[8];
           x_en = a.wdata[9];
+
+          // a started round T with no lane left closes by count just after the write, even when
+          // xoff holds its header back
+          if (lane_en == 0 && rounds.exists(id_t) && rounds[id_t].state == 1 && rounds[id_t].counted_c &&
+              rounds[id_t].close_hi > a.t_ack + 6.0)
+            rounds[id_t].close_hi = a.t_ack + 6.0;
           if (gone != 0) begin
             foreach (rounds[id]) begin
               round_c r = rounds[id];
@@ -1620,7 +1864,7 @@ package corona_sag_tb_pkg;
           int held = 0;
           foreach (rounds[id]) begin
             if ((id == id_t || id == id_n) && rounds[id].state == 0) begin
-              int fc = first_count(rounds[id], a.t_req, a.t_ack);
+              int fc = first_count(rounds[id], a.t_req, a.t_ack, lane_en);
               if (fc > held) held = fc;
             end
           end
@@ -1670,8 +1914,9 @@ package corona_sag_tb_pkg;
     endfunction
 
     // 1 when the slot certainly counted a record before lo, 0 when no record can have
-    // been counted in it by hi, 2 when that is not certain
-    function int first_count(round_c rd, real lo, real hi);
+    // been counted in it by hi, 2 when that is not certain. Only lanes that were enabled
+    // can have counted one.
+    function int first_count(round_c rd, real lo, real hi, bit [7:0] lanes);
       bit may = 0;
       foreach (rd.counted[i]) begin
         if (rd.counted[i].state == 1 && rd.counted[i].w_hi < lo) return 1;
@@ -1681,7 +1926,7 @@ package corona_sag_tb_pkg;
         record_c r;
         if (items[i].kind != IT_REC || items[i].epoch != epoch) continue;
         r = items[i].rec;
-        if (r.w_lo > hi || fifo_status(r) == 2 || !lane_en[r.lane]) continue;
+        if (r.w_lo > hi || fifo_status(r) == 2 || !lanes[r.lane]) continue;
         if (r.data[8:4] == rd.count[4:0]) may = 1;
       end
       return may ? 2 : 0;
@@ -1745,6 +1990,7 @@ package corona_sag_tb_pkg;
           real upto = (i + 1 < count_evs.size()) ? count_evs[i+1].t_hi : INF;
           if (from <= a.t_ack + 2.0 && upto >= a.t_req - 2.0 && a.rdata == {8'h0, count_evs[i].count[23:0]}) ok = 1;
         end
+        if (pend_kind != -2 && pend_lo <= a.t_ack + 2.0 && a.rdata == {8'h0, rounds[pend_t].count[23:0]}) ok = 1;
         reads_checked++;
         if (!ok) fail($sformatf("ROUND read %0d at %0.1f ns, round T held another count throughout", a.rdata, ns(a.t_req)));
       end else if (addr >= 12'h800) begin
@@ -1781,6 +2027,7 @@ package corona_sag_tb_pkg;
       reset_registers();
       foreach (rounds[id]) if (rounds[id].state == 0 || rounds[id].state == 1) rounds[id].state = 3;
       trans.delete();
+      pend_kind = -2;
       nt_c = -1;
       nt_p.delete();
       for (int l = 0; l < 8; l++) begin
@@ -1845,10 +2092,13 @@ package corona_sag_tb_pkg;
 
     function void prune(real t);
       while (trans.size() > 0 && trans[0].x_hi < t - 2.0 * D_HI - 5.0) void'(trans.pop_front());
-      if (records.size() > 4096) begin
+      // records behind the frontier go in batches, so that a model held back by a reset or a
+      // stopped lane does not scan every record again for each item it then processes
+      if (records.size() > prune_limit) begin
         int ids[$];
         foreach (records[id]) if (records[id].w_hi < t - 400.0) ids.push_back(id);
         foreach (ids[i]) records.delete(ids[i]);
+        prune_limit = (records.size() > 2048) ? 2 * records.size() : 4096;
       end
     endfunction
 
