@@ -311,3 +311,40 @@ hold_census_bad_input: $(CHECKS_DEF)
 	    > $(BAD_DIR)/hold_census_shift.log 2>&1; test $$? -eq 1
 	! grep '^PASS' $(BAD_CENSUS)
 	grep "^FAIL  unclassified $$(cat $(BAD_DIR)/hold_cut.txt): no hold path" $(BAD_CENSUS)
+
+# mutant proofs
+# a surviving mutant that changes no output is proved so by a miter of the RTL and the mutated copy, with every input
+# free from a zero start. mutant_history_address latches the history address at payload index 01 instead of 11.
+PROOF_DIR = $(CHECKS_DIR)/proofs
+
+.PHONY: check_mutant_proofs check_mutant_proofs_bad_input
+check_mutant_proofs: $(PROOF_DIR)/mutant_history_address.txt
+check_bad_inputs: check_mutant_proofs_bad_input
+
+$(PROOF_DIR)/event_packer_mutant.sv: rtl/event_packer.sv
+	@mkdir -p $(@D)
+	awk '/payload_index\[1:0\] == 2.b11\)\) begin/ { changed += sub(/2.b11/, "2'"'"'b01") } \
+	    { sub(/^module event_packer/, "module event_packer_mutant"); print } END { exit changed != 1 }' $< > $@
+
+# $(call mutant_proof,NAME,DEFINES)
+define mutant_proof
+@mkdir -p $(PROOF_DIR)
+printf '%s\n' '[options]' 'mode prove' '[engines]' 'abc pdr' '[script]' \
+    'read_slang -D FORMAL $(2) sync_bits.sv event_packer.sv event_packer_mutant.sv mutant_history_address.sv --top mutant_history_address' \
+    'prep -top mutant_history_address' 'memory_map' 'opt_clean' 'async2sync' 'setundef -zero -init' '[files]' \
+    $(abspath rtl/sync_bits.sv rtl/event_packer.sv $(PROOF_DIR)/event_packer_mutant.sv tb/proofs/mutant_history_address.sv) \
+    > $(PROOF_DIR)/$(1).sby
+cd $(PROOF_DIR) && timeout 600 sby -f $(1).sby > $(1).log 2>&1; true
+endef
+
+$(PROOF_DIR)/mutant_history_address.txt: $(PROOF_DIR)/event_packer_mutant.sv rtl/sync_bits.sv \
+    tb/proofs/mutant_history_address.sv
+	$(call mutant_proof,mutant_history_address,)
+	grep -q 'DONE (PASS' $(PROOF_DIR)/mutant_history_address.log || { tail -n 20 $(PROOF_DIR)/mutant_history_address.log; exit 1; }
+	grep 'DONE (PASS' $(PROOF_DIR)/mutant_history_address.log > $@
+
+# without the hist_write condition the two differ, and the proof must fail with a trace
+check_mutant_proofs_bad_input: $(PROOF_DIR)/event_packer_mutant.sv rtl/sync_bits.sv tb/proofs/mutant_history_address.sv
+	$(call mutant_proof,mutant_history_address_unguarded,-D UNGUARDED)
+	grep 'DONE (FAIL' $(PROOF_DIR)/mutant_history_address_unguarded.log
+	grep -q 'counterexample trace' $(PROOF_DIR)/mutant_history_address_unguarded.log
