@@ -27,15 +27,9 @@ if {$cell_area == 0.0 || $macro_area == 0.0} {
   error "netlist has no standard cells or no SRAMs"
 }
 
-# outline from the utilization and the aspect ratio of the die
-# (W - 2m)(H - 2m) = A with W = r H, solved for H
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set r $aspect_ratio
-set m $core_margin
-set b [expr {-2.0 * $m * ($r + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $r * $c)) / (2.0 * $r)}]
-
+# outline
+# the core keeps the rows and sites that 46% utilization and the aspect ratio gave at RTL freeze, so the frozen
+# outline holds while the netlist changes, and the utilization follows from the netlist
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} {
@@ -43,8 +37,9 @@ foreach lib [[ord::get_db] getLibs] {
     set row_height [expr {double([$found getHeight]) / $dbu}]
   }
 }
-set rows [expr {round(($die_height - 2.0 * $m) / $row_height)}]
-set sites [expr {round(($r * $die_height - 2.0 * $m) / $site_width)}]
+set m $core_margin
+set rows $core_rows
+set sites $core_sites
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $m}]

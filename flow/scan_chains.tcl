@@ -399,6 +399,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {$previous ne "core" && [lindex $previous 0] ne "tree"} {
           error "chain $chain needs a lockup latch after the [branch_name $previous]"
         }
+
+        # a synchronizer's first stage may feed no latch, so the nearest flop of the segment that takes part in
+        # no crossing, on the same edge, moves in front of the latch
+        set tail [lindex $members end]
+        if {[dict exists $crossing_flops [$tail getName]]} {
+          set edge [dict exists $falling [$tail getName]]
+          set moved ""
+          for {set index [expr {[llength $members] - 2}]} {$index >= [llength $members] - $previous_length} {incr index -1} {
+            set candidate [lindex $members $index]
+            if {![dict exists $crossing_flops [$candidate getName]] && [dict exists $falling [$candidate getName]] == $edge} {
+              set moved $candidate
+              break
+            }
+          }
+          if {$moved eq ""} {
+            error "chain $chain has no flop to stand before its lockup latch after the [branch_name $previous]"
+          }
+          set members [concat [lreplace $members $index $index] [list $moved]]
+        }
         lappend members lockup
         lappend route latch
       }
@@ -406,6 +425,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [concat $members $segment]
     lappend route [format "%s %d" [branch_name $branch] [llength $segment]]
     set previous $branch
+    set previous_length [llength $segment]
   }
   lset chains $chain $members
   lappend routes [join $route ", "]

@@ -34,6 +34,9 @@ set site asap7sc7p5t
 set utilization 0.46
 set aspect_ratio 1.6
 set core_margin 1.08
+# rows and sites of the core frozen at RTL freeze, 199.206 x 123.660 um in a die of 201.366 x 125.820 um
+set core_rows 458
+set core_sites 3689
 
 # pins
 set pin_layer M5

@@ -153,14 +153,6 @@ scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is set before a test starts and held for its whole length, and is 0 in functional operation"
 
-# chain 0 ends on an rx0_fclk flop, so its scan output leaves from a lane clock in functional mode
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["g_lane[*].u_rx_fifo.u_write_pointer_hold.chain"]
-to = ["scan_out"]
-reason = "scan_out is read only in shift mode, where every flop is on the core_clk pin, and nothing reads it in functional operation"
-
 # shift mode
 [[crossing]]
 scheme = "other"
