@@ -187,3 +187,12 @@ unless noted. Records give the cause and fix of each.
      - 0
      - not read
      - closure of the routed layout with the new round window
+   * - release-1.0
+     - whole sign-off, PASS, and every own check
+     - +48.0
+     - 0
+     - +7.8 (shift, FF)
+     - 0
+     - 0
+     - 9,354 with SRAMs
+     - release 1.0
