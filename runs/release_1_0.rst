@@ -12,8 +12,8 @@ targets, the hand-off views and the project's own checks. The sign-off ended
        rebuilt, levels, faults, record
 
 and wrote its figures to ``runs/signoff.csv``. Every other target of the run
-passed. Two runs before it on the same flow did not pass; each led to a change
-of the last commit.
+passed. The clean run before it did not pass, and led to the last change of
+the flow.
 
 Runs that failed first
 ----------------------

@@ -194,5 +194,5 @@ unless noted. Records give the cause and fix of each.
      - +7.8 (shift, FF)
      - 0
      - 0
-     - 9,354 with SRAMs
+     - 9,354 (cells)
      - release 1.0
