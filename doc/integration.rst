@@ -8,28 +8,27 @@ its south edge. The readout chip's eight inbound lanes, the two lanes
 to the decoder and the decoder's xoff all land on that edge. The register
 port, clocks, resets and test pins are on the north edge.
 
-The block is not signed off. The last whole sign-off of the final layout (run
-``signoff-final``) ended SIGNOFF OPEN, with the hold check of the rx pins in
-shift mode as its one open item. The shift constraints have since made those
-pins asynchronous inputs, and no whole sign-off has run on them yet.
+The block is signed off. Release 1.0 (run ``release-1.0``) rebuilt it from a
+clean checkout to GDS, and its sign-off ended SIGNOFF PASS.
 
 The function and the rules at the pins are given in the Corona-SAG block plan
 and the Corona-SAG interface specification. Each figure below names the run
 or report that gave it. Run names are those of the run table in Runs, and the
 link report is the output of ``make link_report`` on the layout of run
-``route-final``.
+``release-1.0``.
 
 Outline and pins
 ----------------
 
 The die is 201.366 by 125.820 um and the core 199.206 by 123.660 um, inside
-a 1.08 um margin (run ``signoff-final``). Signal wires in the block use M2 to
+a 1.08 um margin (run ``release-1.0``). The floorplan places the cells and
+SRAMs at 46.1% utilization of the core. Signal wires in the block use M2 to
 M7, and the power mesh takes M8 and M9 across the whole outline.
 
 All signal pins are on M5, 0.024 um wide and 0.192 um deep, at the die edge.
 The south edge carries 181 pins and the north edge 118. The east and west
 edges carry none. The positions below are pin centers from the left die edge,
-read from the final DEF of run ``route-final``. The floorplan check confirms
+read from the final DEF of run ``release-1.0``. The floorplan check confirms
 the pin layer, the pin sides and the south order on the placed layout.
 
 South edge
@@ -128,7 +127,7 @@ Power
 
 VDD and VSS each have 18 pin stripes on M9, 1.6 um wide, running from
 y = 1.071 um to 124.749 um at a pitch of 10.8 um (final DEF of run
-``route-final``). VDD stripes are centered at x = 9.08 um plus multiples of
+``release-1.0``). VDD stripes are centered at x = 9.08 um plus multiples of
 10.8 um up to 192.68 um, and each VSS stripe lies 2.6 um to the west of a VDD
 stripe (6.48 um to 190.08 um). The chip grid must connect to all stripes,
 because the drop in the block was computed with ideal supplies on all 18
@@ -141,14 +140,14 @@ stripes of each net.
      - Value
      - Run
    * - Power on the testbench workload, TT
-     - 64.3 mW
-     - ``signoff-final``, power check
+     - 64.0 mW
+     - ``release-1.0``, power check
    * - Static drop, VDD
-     - 1.592% (11.1 mV), worst at the map SRAM of lane 2
-     - ``signoff-final``, IR check
+     - 1.590% (11.1 mV), worst at the map SRAM of lane 0
+     - ``release-1.0``, IR check
    * - Static drop, VSS
-     - 1.472% (10.3 mV), worst at the map SRAM of lane 6
-     - ``signoff-final``, IR check
+     - 1.482% (10.4 mV), worst at the map SRAM of lane 6
+     - ``release-1.0``, IR check
 
 The drop analysis takes each 256x128 SRAM at 3.0 mW and each 64x28 SRAM at
 0.6 mW, as the specification sets. The specification limits the static drop
@@ -172,17 +171,17 @@ Clocks
      - core_clk, in
      - chip PLL, the 4.5 GS/s readout sample clock divided by 4
      - 888.9 ps
-     - 256.4 / 157.1 ps, skew 49.9 / 32.7 ps
+     - 260.1 / 158.7 ps, skew 52.6 / 33.2 ps
    * - rx0_fclk to rx7_fclk
      - rxI_fclk, in
      - forwarded by the readout chip with its lane
      - 1,777.8 ps
-     - at most 200.1 / 108.2 ps
+     - at most 196.4 / 113.6 ps
    * - tx0_fclk, tx1_fclk
      - txJ_fclk, out
      - core_clk divided by 2 in the block
      - 1,777.8 ps
-     - at most 396.1 / 212.4 ps, from core_clk at its port to the txJ_fclk
+     - at most 346.0 / 188.2 ps, from core_clk at its port to the txJ_fclk
        pin
    * - reg_clk
      - reg_clk, in
@@ -284,7 +283,7 @@ Link timing
 ~~~~~~~~~~~
 
 The link report holds one row for each lane at SS and at FF. Its worst
-figures on the layout of run ``route-final`` are below. All lanes and
+figures on the layout of run ``release-1.0`` are below. All lanes and
 core_clk are within budget at both corners.
 
 .. list-table::
@@ -296,38 +295,38 @@ core_clk are within budget at both corners.
      - FF
    * - rx data-minus-clock spread across a lane's capture flops
      - at most 60 ps
-     - 10.1 ps (rx2)
-     - 3.5 ps (rx2, rx3)
+     - 11.0 ps (rx7)
+     - 4.3 ps (rx7)
    * - rx pin window setup slack
      - at least 0
-     - 198.8 ps (rx0)
-     - 188.6 ps (rx2)
+     - 202.9 ps (rx6)
+     - 191.4 ps (rx6)
    * - rx pin window hold slack
      - at least 0
-     - 67.2 ps (rx7)
-     - 128.0 ps (rx7)
+     - 61.1 ps (rx7)
+     - 125.4 ps (rx7)
    * - rx_fclk insertion
      - at most 350 ps
-     - 200.1 ps (rx7)
-     - 108.2 ps (rx5)
+     - 196.4 ps (rx5)
+     - 113.6 ps (rx5)
    * - tx data and frame valid before a tx_fclk edge
      - at least 330 ps
-     - 371.5 ps (tx0)
-     - 390.4 ps (tx0)
+     - 415.4 ps (tx0)
+     - 409.6 ps (tx0, tx1)
    * - tx data and frame valid after a tx_fclk edge
      - at least 330 ps
-     - 390.2 ps (tx0)
-     - 422.3 ps (tx0)
+     - 376.0 ps (tx0)
+     - 415.5 ps (tx0)
    * - tx_fclk insertion at the pin
      - at most 420 ps
-     - 396.1 ps (tx0)
-     - 212.4 ps (tx0)
+     - 346.0 ps (tx0)
+     - 188.2 ps (tx0)
    * - core_clk insertion and skew
      - at most 350 ps and 80 ps
-     - 256.4 ps and 49.9 ps
-     - 157.1 ps and 32.7 ps
+     - 260.1 ps and 52.6 ps
+     - 158.7 ps and 33.2 ps
 
-The tx_fclk insertion at SS leaves 23.9 ps against its budget, and it is the
+The core_clk skew at SS leaves 27.4 ps against its budget, and it is the
 tightest of these figures.
 
 Resets
@@ -384,7 +383,7 @@ scan flops through a buffer tree of its own.
 The chains are stitched by clock branch. In shift mode the clock reaches the
 tx branch first, then the core tree, then the capture flops of each lane, and
 last the tree of each lane and the reg_clk tree. Each lane and the tx branch
-go whole to one chain, and core tree flops fill every chain to 654 or 655
+go whole to one chain, and core tree flops fill every chain to 656 or 657
 flops. A lane chain runs from its scan input through core tree flops, a
 lockup latch, the lane's tree, a second latch, the lane's 16 falling-edge
 capture flops and its 16 rising-edge ones, and back through core tree flops
@@ -401,11 +400,11 @@ latches in all.
      - Clock branches from scan_in to scan_out
      - Falling-edge flops
      - Lockup latches
-   * - 0, 1, 2, 4, 8, 13, 12, 15 (lanes 0 to 7 in this order)
+   * - 0, 1, 2, 4, 9, 14, 15, 12 (lanes 0 to 7 in this order)
      - core tree, lane tree, lane capture, core tree
      - 16 each
      - 2 each
-   * - 14
+   * - 13
      - core tree, tx branch
      - 2
      - 1
@@ -413,7 +412,7 @@ latches in all.
      - reg_clk tree, core tree
      - none
      - none
-   * - 3, 6, 7, 9, 10, 11
+   * - 3, 6, 7, 8, 10, 11
      - core tree
      - none
      - none
@@ -424,17 +423,17 @@ latches in all.
    * - Chains
      - Flops
      - Data at scan_out
-   * - 0, 2, 4, 6, 9, 11, 13
-     - 654
+   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+     - 656
      - as shifted in
-   * - 1, 3, 5, 7, 8, 10, 12, 14, 15
-     - 655
+   * - 3, 7, 11, 15
+     - 657
      - inverted
 
 The branches come from the stitching report of the placement stage, and the
 counts from the scan chain trace and the scan shift simulation of the final
-netlist (``make check_scan_shift``), all of run ``hold-branch-chains``. The
-simulation shifted 815 cycles through all sixteen chains and passed. No
+netlist (``make check_scan_shift``), all of run ``release-1.0``. The
+simulation shifted 817 cycles through all sixteen chains and passed. No
 test patterns were generated, and there is no fault coverage figure.
 
 Views
@@ -444,9 +443,12 @@ Views
 final routed database into ``build/layout/views/`` (``LAYOUT_DIR/views`` for
 a layout built elsewhere). The folder is a build product and is never
 committed. The target reruns when the content of the final layout, the
-constraints or the view scripts changes. Run ``views-route-final`` is
-``make views`` on the layout of run ``route-final``, and every figure in this
-section comes from it.
+constraints or the view scripts changes. Run ``release-1.0`` ran ``make
+views`` on its final layout, and the figures of the abstract LEF and of the
+constraints come from it. The comparison of the abstract with flat timing,
+and the insertion and reference arrivals quoted with it, are still those of
+run ``views-route-final`` (``make views`` on the layout of run
+``route-final``).
 
 .. list-table::
    :header-rows: 1
@@ -537,40 +539,40 @@ BUFx4_ASAP7_75t_R driving every input as sign-off times the block.
      - Arrival late / early (ps)
    * - func SS
      - reg_clk
-     - ``u_reg_port.hold_data[15]$_DFFE_PP_/CLK``
-     - 167.4 / 141.4
+     - ``u_reg_port.hold_data[8]$_DFFE_PP_/CLK``
+     - 162.6 / 137.7
    * - func SS
      - core_clk
-     - ``u_stabilizer_array.slot_entry[0][9][8][1]$_SDFFE_PP0P_/CLK``
-     - 237.4 / 201.4
+     - ``u_stabilizer_array.slot_entry[1][1][30][0]$_SDFFE_PP0P_/CLK``
+     - 243.5 / 207.1
    * - func FF
      - reg_clk
-     - ``u_reg_port.hold_address[9]$_DFFE_PP_/CLK``
-     - 94.7 / 81.1
+     - ``u_reg_port.reg_rdata[0]$_SDFFE_PP0P_/CLK``
+     - 91.4 / 78.3
    * - func FF
      - core_clk
-     - ``u_stabilizer_array.previous_outcome[2][6]$_SDFFE_PP0P_/CLK``
-     - 141.3 / 121.8
+     - ``u_stabilizer_array.slot_entry[1][1][31][1]$_SDFFE_PP0P_/CLK``
+     - 146.0 / 126.1
    * - func TT
      - reg_clk
-     - ``u_reg_port.hold_data[6]$_DFFE_PP_/CLK``
-     - 120.9 / 102.9
+     - ``u_reg_port.hold_data[12]$_DFFE_PP_/CLK``
+     - 117.2 / 99.7
    * - func TT
      - core_clk
-     - ``g_lane[1].u_map_lookup.write_index[5]$_DFF_P_/CLK``
-     - 175.2 / 150.4
+     - ``u_stabilizer_array.slot_entry[0][14][9][1]$_SDFFE_PP0P_/CLK``
+     - 180.5 / 154.9
    * - shift SS
      - core_clk
-     - ``g_lane[0].u_map_lookup.tone_map[1][4][2]$_DFF_P_/CLK``
-     - 251.6 / 211.0
+     - ``g_lane[0].u_rx_fifo.rec_data[6]$_DFFE_PP_/CLK``
+     - 257.6 / 217.1
    * - shift FF
      - core_clk
-     - ``g_lane[0].u_rx_fifo.u_write_gray_sync.chain[2]$_DFF_P_/CLK``
-     - 155.8 / 132.6
+     - ``g_lane[0].u_map_lookup.tone_map[1][4][9]$_DFF_P_/CLK``
+     - 157.8 / 134.9
    * - shift TT
      - core_clk
-     - ``g_lane[0].u_rx_fifo.u_write_gray_sync.chain[2]$_DFF_P_/CLK``
-     - 189.5 / 160.0
+     - ``g_lane[0].u_rx_fifo.rec_data[6]$_DFFE_PP_/CLK``
+     - 193.7 / 164.5
 
 ``scripts/views_sdc_check.tcl`` reads each written file in a session of its
 own, in which any warning fails the check except the known missing XOR and
@@ -933,7 +935,7 @@ What was not checked in the views
   Pin access was checked geometrically only.
 - The GDS view was not checked again. It is identical to the flow's GDS that
   the sign-off configuration names, which DRC and LVS of run
-  ``signoff-final`` read.
+  ``release-1.0`` read.
 - The netlist with supply pins was written and neither simulated nor
   compared.
 - The SPEF is the project's own OpenROAD extraction of the final DEF, and it
@@ -945,30 +947,23 @@ What was not checked in the views
   timing. Only the lanes and the register port were.
 - The abstracts were compared with the block's own constraints, not inside a
   chip.
-- The views were made on the layout of run ``route-final``, whose chains
-  were stitched by location. The arcs of the scan ports depend on the chains
-  and can change with the stitching by clock branch.
+- The comparison with flat timing was made on the layout of run
+  ``route-final``, whose chains were stitched by location. The arcs of the
+  scan ports depend on the chains and can change with the stitching by clock
+  branch.
 
 What was not checked
 --------------------
 
 - The SRAMs are black boxes in DRC and LVS, taken as their LEF pins (run
-  ``signoff-final``).
+  ``release-1.0``).
 - ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins and extracted no devices.
-- The DRC deck ran on 55 of the die's 273 windows, and 50,026 markers in 15
+- The DRC deck ran on 55 of the die's 273 windows, and 52,470 markers in 15
   rules that stock blocks also break were not judged (run
-  ``signoff-final``).
+  ``release-1.0``).
 - The SRAMs have typical timing only. Paths to and from an SRAM are timed at
   SS and FF with that view and 10% derate, and their figures are estimates.
-- Run ``signoff-final`` left the hold check of the rx pins in shift mode
-  open. The shift constraints now take these pins as asynchronous inputs,
-  because all capture flops take their scan input while scan_en is 1. The
-  scan-select check of the flow shows this on the final layout. No whole
-  sign-off has run with these constraints.
-- The layout of run ``hold-branch-chains``, whose chains Scan describes,
-  has had no whole sign-off, no equivalence check of its placed netlist and
-  no known-after-reset simulation.
 - Only static IR drop was analysed, and only the R0 orientation.
 - No test patterns were generated.
 
