@@ -444,10 +444,10 @@ final routed database into ``build/layout/views/`` (``LAYOUT_DIR/views`` for
 a layout built elsewhere). The folder is a build product and is never
 committed. The target reruns when the content of the final layout, the
 constraints or the view scripts changes. Run ``release-1.0`` ran ``make
-views`` on its final layout, and the figures of the abstract LEF and of the
-constraints come from it. The comparison of the abstract with flat timing,
-and the insertion and reference arrivals quoted with it, are still those of
-run ``views-route-final`` (``make views`` on the layout of run
+views`` on its final layout, and the figures of the abstract LEF, the
+constraints and the comparison with flat timing come from it. The insertion
+and reference arrivals and the common-path figures quoted with the comparison
+are those of run ``views-route-final`` (``make views`` on the layout of run
 ``route-final``).
 
 .. list-table::
@@ -657,7 +657,7 @@ the abstract, and where the abstract is more than 2 ps optimistic. It passed
 at SS, FF and TT. Slack is in ps, and the difference is the abstract less
 flat, so a negative difference is pessimism of the abstract.
 
-.. list-table:: Run ``views-route-final``, SS
+.. list-table:: Run ``release-1.0``, SS
    :header-rows: 1
 
    * - Lane or port
@@ -668,91 +668,91 @@ flat, so a negative difference is pessimism of the abstract.
      - Hold, abstract
      - Difference
    * - rx0
-     - 200.3
-     - 200.3
-     - 0.0
-     - 74.1
-     - 74.7
-     - 0.6
-   * - rx1
-     - 201.4
-     - 201.4
-     - 0.0
-     - 74.1
-     - 74.7
-     - 0.6
-   * - rx2
-     - 201.9
-     - 201.9
-     - 0.0
-     - 75.6
-     - 76.1
-     - 0.6
-   * - rx3
-     - 202.9
-     - 202.9
-     - 0.0
-     - 74.6
-     - 75.1
-     - 0.5
-   * - rx4
-     - 200.8
-     - 200.8
-     - 0.0
-     - 73.9
-     - 74.4
-     - 0.5
-   * - rx5
-     - 201.0
-     - 201.0
-     - 0.0
-     - 73.8
-     - 74.3
-     - 0.5
-   * - rx6
-     - 201.6
-     - 201.6
-     - 0.0
-     - 72.8
-     - 73.2
-     - 0.4
-   * - rx7
-     - 205.4
-     - 205.4
-     - 0.0
-     - 69.1
-     - 69.2
-     - 0.1
-   * - tx0
-     - 41.4
-     - 18.5
-     - -22.9
-     - 60.1
-     - 37.2
-     - -22.9
-   * - tx1
-     - 43.8
-     - 20.6
-     - -23.1
-     - 64.3
-     - 41.4
-     - -22.9
-   * - register port inputs
-     - 9,135.7
-     - 9,135.3
-     - -0.4
      - 206.5
-     - 206.8
+     - 206.5
+     - 0.0
+     - 66.7
+     - 67.1
      - 0.3
+   * - rx1
+     - 204.7
+     - 204.8
+     - 0.0
+     - 67.3
+     - 67.6
+     - 0.4
+   * - rx2
+     - 205.2
+     - 205.2
+     - 0.0
+     - 66.9
+     - 67.2
+     - 0.3
+   * - rx3
+     - 207.0
+     - 207.0
+     - 0.0
+     - 67.4
+     - 67.7
+     - 0.3
+   * - rx4
+     - 206.2
+     - 206.2
+     - 0.0
+     - 65.0
+     - 65.3
+     - 0.3
+   * - rx5
+     - 205.9
+     - 205.9
+     - 0.0
+     - 66.7
+     - 67.0
+     - 0.4
+   * - rx6
+     - 204.6
+     - 204.6
+     - 0.0
+     - 65.5
+     - 65.9
+     - 0.4
+   * - rx7
+     - 208.9
+     - 208.9
+     - 0.0
+     - 62.3
+     - 62.7
+     - 0.3
+   * - tx0
+     - 85.4
+     - 62.3
+     - -23.0
+     - 46.0
+     - 23.0
+     - -23.0
+   * - tx1
+     - 85.5
+     - 62.4
+     - -23.1
+     - 47.1
+     - 24.1
+     - -23.0
+   * - register port inputs
+     - 9,292.8
+     - 9,292.4
+     - -0.4
+     - 96.3
+     - 95.8
+     - -0.6
    * - register port outputs
-     - 9,601.8
-     - 9,602.0
-     - 0.3
-     - 191.8
-     - 191.6
-     - -0.2
+     - 9,598.7
+     - 9,598.8
+     - 0.0
+     - 217.2
+     - 217.1
+     - -0.1
 
-.. list-table:: Run ``views-route-final``, FF
+.. list-table:: Run ``release-1.0``, FF
    :header-rows: 1
 
    * - Lane or port
@@ -763,102 +763,102 @@ flat, so a negative difference is pessimism of the abstract.
      - Hold, abstract
      - Difference
    * - rx0
-     - 189.3
-     - 189.3
+     - 192.3
+     - 192.3
      - 0.0
-     - 131.3
-     - 131.7
-     - 0.4
+     - 127.5
+     - 127.7
+     - 0.2
    * - rx1
-     - 189.6
-     - 189.6
+     - 192.1
+     - 192.1
      - 0.0
-     - 131.7
-     - 132.1
-     - 0.4
+     - 127.8
+     - 128.0
+     - 0.2
    * - rx2
-     - 189.2
-     - 189.2
+     - 192.4
+     - 192.4
      - 0.0
-     - 133.0
-     - 133.3
-     - 0.3
+     - 127.6
+     - 127.8
+     - 0.2
    * - rx3
-     - 189.7
-     - 189.7
+     - 192.4
+     - 192.4
      - 0.0
-     - 132.4
-     - 132.7
-     - 0.3
+     - 128.7
+     - 128.8
+     - 0.2
    * - rx4
-     - 189.7
-     - 189.7
+     - 192.6
+     - 192.6
      - 0.0
-     - 131.4
-     - 131.7
+     - 126.6
+     - 126.8
      - 0.2
    * - rx5
-     - 189.6
-     - 189.6
+     - 192.6
+     - 192.6
      - 0.0
-     - 131.2
-     - 131.4
+     - 127.4
+     - 127.6
      - 0.2
    * - rx6
-     - 189.9
-     - 189.9
+     - 192.0
+     - 192.0
      - 0.0
-     - 130.7
-     - 130.9
-     - 0.1
+     - 126.7
+     - 126.9
+     - 0.2
    * - rx7
-     - 191.7
-     - 191.7
+     - 193.2
+     - 193.3
      - 0.0
-     - 128.9
-     - 129.0
+     - 126.1
+     - 126.3
      - 0.2
    * - tx0
-     - 60.3
-     - 46.9
-     - -13.4
-     - 92.5
-     - 78.9
+     - 79.5
+     - 66.0
      - -13.5
+     - 85.7
+     - 72.0
+     - -13.6
    * - tx1
-     - 62.6
-     - 49.2
-     - -13.4
-     - 92.6
-     - 79.1
+     - 79.5
+     - 66.0
      - -13.5
+     - 86.2
+     - 72.6
+     - -13.6
    * - register port inputs
-     - 9,571.8
-     - 9,571.6
+     - 9,639.6
+     - 9,639.4
      - -0.2
-     - 93.7
-     - 93.8
-     - 0.1
-   * - register port outputs
-     - 9,806.2
-     - 9,806.3
-     - 0.1
-     - 87.3
-     - 87.3
+     - 41.1
+     - 41.0
      - 0.0
+   * - register port outputs
+     - 9,806.6
+     - 9,806.7
+     - 0.1
+     - 100.8
+     - 100.7
+     - -0.1
 
 The rx lanes and the register port agree within 0.6 ps. The abstract is up
-to 0.6 ps optimistic on rx hold, within the 2 ps that the comparison allows,
-and this run does not trace the residue further. The tx lanes read 22.9 to
-23.1 ps worse from the abstract at SS and 13.4 to 13.5 ps worse at FF. In the
+to 0.4 ps optimistic on rx hold, within the 2 ps that the comparison allows,
+and this run does not trace the residue further. The tx lanes read 23.0 to
+23.1 ps worse from the abstract at SS and 13.5 to 13.6 ps worse at FF. In the
 block the tx data flops and the divider that drives txJ_fclk share the tx
 branch of the core_clk tree, and flat timing removes the clock reconvergence
-pessimism of that common branch, 22.6 ps at SS and 13.2 ps at FF on the path
-to tx0_data[3]. The abstract has separate arcs for the data and the clock and
-cannot carry the common branch, so its tx figures are pessimistic by that
-amount. Flat timing, as in the link report, is the reference for the tx
-pins. At TT (in ``comparison.txt``) the tx lanes read 17.0 to 17.1 ps worse
-and the other ports agree within 0.5 ps.
+pessimism of that common branch (22.6 ps at SS and 13.2 ps at FF on the path
+to tx0_data[3] in run ``views-route-final``). The abstract has separate arcs
+for the data and the clock and cannot carry the common branch, so its tx
+figures are pessimistic by that amount. Flat timing, as in the link report,
+is the reference for the tx pins. At TT (in ``comparison.txt``) the tx lanes
+read 17.1 to 17.2 ps worse and the other ports agree within 0.3 ps.
 
 These figures are taken without input driving cells, so they are not the
 block's sign-off figures, which have a BUFx4_ASAP7_75t_R at every input. The

@@ -94,6 +94,46 @@ core_clk 260.1 ps with 52.6 ps skew (limits 350 and 80); rx_fclk at most
 scan shift simulation; no control output unknown after reset in the RTL and
 the final netlist.
 
+
+Link report
+-----------
+
+An excerpt of ``make link_report`` from the same run (commit e688888), all
+rows at SS and the worst FF rows:
+
+.. code-block:: text
+
+   Link report: corona_sag.final.def, parasitics corona_sag.spef, clocks propagated, at SS and FF
+   corner  lane  spread_late_ps  spread_early_ps  setup_ps  hold_ps  rx_fclk_ps  result
+   SS      rx0              8.9              7.5     204.9     65.1       168.6  pass
+   SS      rx1              8.9              7.6     203.3     65.7       176.3  pass
+   SS      rx2              9.0              7.7     203.5     65.3       174.7  pass
+   SS      rx3              9.7              8.1     205.3     65.8       167.2  pass
+   SS      rx4              9.6              8.0     204.6     63.4       177.0  pass
+   SS      rx5              9.1              7.6     204.3     65.2       196.4  pass
+   SS      rx6             10.4              8.7     202.9     64.1       179.8  pass
+   SS      rx7             11.0              8.8     207.1     61.1       172.8  pass
+   FF      rx5              3.5              1.5     192.0    126.6       113.6  pass
+   FF      rx7              4.3              2.4     192.6    125.4        93.3  pass
+   corner  lane  before_edge_ps  after_edge_ps  tx_fclk_ps  result
+   SS      tx0            415.4          376.0       346.0  pass
+   SS      tx1            415.6          377.2       344.9  pass
+   FF      tx0            409.6          415.5       188.2  pass
+   FF      tx1            409.6          416.0       187.8  pass
+   corner  clock     insertion_ps  skew_ps  result
+   SS      core_clk         260.1     52.6  pass
+   FF      core_clk         158.7     33.2  pass
+   PASS  every lane and core_clk within budget at SS and FF
+
+Hold buffers
+------------
+
+``make hold_census`` in the same run classified 892 hold buffers: 180 on
+functional D pins and 272 on SRAM inputs in the functional mode, and in shift
+mode 194 on D pins from the core tree into lane or reg_clk trees, 93 on
+register port inputs, 128 on chain hops within the core tree, 22 on scan_in
+hops and 3 on chain hops across branches.
+
 Not run in the release: the checks on damaged inputs (``make
 check_bad_inputs``), which ran on earlier layouts of this session, and the
 mutant proof, which ran on the same RTL. The DRC deck judged 55 of the die's
