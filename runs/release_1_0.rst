@@ -12,7 +12,15 @@ targets, the hand-off views and the project's own checks. The sign-off ended
        rebuilt, levels, faults, record
 
 and wrote its figures to ``runs/signoff.csv``. Every other target of the run
-passed. The clean run before it did not pass, and led to the last change of
+passed. ``signoff run signoff/corona_sag.toml --release`` on the same build,
+with that file, then ended
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS corona_sag: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults
+ The clean run before it did not pass, and led to the last change of
 the flow.
 
 Runs that failed first
