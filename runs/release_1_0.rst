@@ -20,13 +20,15 @@ with that file, then ended
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS corona_sag: 29 passed; not applicable: frozen, antenna,
        rebuilt, levels, faults
- The clean run before it did not pass, and led to the last change of
-the flow.
+
+The clean run before it did not pass, and led to the last change of the
+flow.
 
 Runs that failed first
 ----------------------
 
-The first clean run (on commit 11ecda7) failed two checks of the sign-off:
+The first clean run (on commit 11ecda7) failed two checks and a goal of the
+sign-off:
 
 .. code-block:: text
 
