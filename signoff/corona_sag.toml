@@ -159,3 +159,8 @@ scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "rx_rst_n", "reg_rst_n"]
 reason = "in shift mode the synchronizer flops are scan chain members, whose first stages take SI from the previous flop of the chain, and the resets are held inactive while a chain shifts"
+
+# workload power at TT, 10% below the 64.0 mW of the last ungated build
+[[goal]]
+figure = "power_mw"
+max = 57.6
