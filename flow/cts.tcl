@@ -177,6 +177,41 @@ set main_net [add_buffer $clock_root_buffer clock_main $root_x $root_y $root_net
 move_loads $core_sinks $main_net
 lappend tree_nets [$main_net getName]
 
+# clock gates
+# each gate's net gets its own tree first and the register tree is built after it, since the tree builder then
+# balances a gate by the time behind it. a gate is sized for the registers behind it beforehand.
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# registers clocked from a net, through buffers and gates
+proc registers_behind {net} {
+  set registers {}
+  set frontier [list $net]
+  while {$frontier ne {}} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [inputs_on $net] {
+        set inst [$iterm getInst]
+        if {[is_gate $inst] || [string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [output_net $inst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend registers $iterm
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $registers
+}
+set gate_nets {}
+foreach iterm $core_sinks {
+  if {[is_gate [$iterm getInst]]} {
+    [$iterm getInst] swapMaster [$db findMaster $core_gate_cell]
+    lappend gate_nets [[output_net [$iterm getInst]] getName]
+  }
+}
+
 # srams
 # each sram clock pin gets a buffer of its own beside it, which the tree builder takes for a gate and balances
 # with its sram behind it against the registers
@@ -227,9 +262,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set lane_net [output_net $mux]
   set capture {}
   set rest {}
+  set gates {}
   foreach iterm [inputs_on $lane_net] {
     set name [[$iterm getInst] getName]
     set kind rest
+    if {[is_gate [$iterm getInst]]} {
+      set kind gates
+    }
     foreach pattern $capture_sink_pattern {
       if {[string match $pattern $name]} {
         set kind capture
@@ -249,6 +288,11 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set trunk_net [add_buffer $lane_trunk_buffer clock_rx${lane}_tree $x $y $lane_net]
   lassign [centroid $rest] x y
   set hub_net [add_buffer $lane_hub_buffer clock_rx${lane}_hub $x $y $trunk_net]
+  # a gate of the lane takes a leaf's place, so its words arrive with the rest
+  foreach iterm $gates {
+    [$iterm getInst] swapMaster [$db findMaster $lane_gate_cell]
+  }
+  move_loads $gates $hub_net
   set leaf 0
   foreach cluster [split_sinks $rest $lane_cluster_size] {
     lassign [centroid $cluster] x y
@@ -263,6 +307,10 @@ lappend tree_nets [[output_net $mux] getName]
 
 # the clock nets get no non-default rule, since the DEF would carry the wires of such nets without their vias
 detailed_placement
+if {$gate_nets ne {}} {
+  clock_tree_synthesis -clk_nets $gate_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size -apply_ndr none
+}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size -apply_ndr none
 estimate_parasitics -placement
@@ -295,8 +343,8 @@ while {$frontier ne {}} {
   }
   set frontier $next
 }
-set core_arrivals [lmap iterm $core_sinks {arrival $iterm}]
-set core_mean [mean $core_arrivals]
+set core_registers [registers_behind $main_net]
+set core_mean [mean [lmap iterm $core_registers {arrival $iterm}]]
 
 # tx branch length
 # the tx lane flops are port registers of core_clk, which sign-off holds near the mean arrival of its registers,
@@ -376,24 +424,6 @@ proc hang {iterm target cell name} {
 # in shift mode core_clk reaches a lane's registers through its mux. the target brings the registers behind the
 # mux in with the register tree on average, which the lanes far from the tree's early nets cannot reach, so
 # these arrive later and shift hold is repaired after the tree.
-proc registers_behind {net} {
-  set registers {}
-  set frontier [list $net]
-  while {$frontier ne {}} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [inputs_on $net] {
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-          lappend registers $iterm
-        } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          lappend next [output_net [$iterm getInst]]
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $registers
-}
 
 foreach iterm $hung {
   set mux [$iterm getInst]
@@ -410,7 +440,7 @@ estimate_parasitics -placement
 
 # clock arrivals at the slow corner, late, by group of sinks
 set groups [dict create]
-foreach iterm $core_sinks {
+foreach iterm $core_registers {
   dict lappend groups "core_clk tree" [arrival $iterm]
 }
 foreach iterm $tx_sinks {

@@ -10,6 +10,9 @@ foreach lib [expr {$corner eq "fast" ? $fast_liberty_files : $liberty_files}] {
 set_thread_count $::env(LAYOUT_THREADS)
 read_db $layout_dir/$design.final.odb
 
+# parasitics come before the constraints, as at sign-off, since the port budgets follow the tree
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_sdc $::env(SDC)
@@ -18,8 +21,11 @@ if {$mode eq "func"} {
   read_sdc $::env(SHIFT_SDC)
 }
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+if {$mode ne "func"} {
+  source [file join [file dirname [info script]] shift_mode.tcl]
+  hold_scan_enable_at_flops
+  set_shift_hold_references {""}
+}
 
 # slack
 set stem $report_dir/timing_${mode}_${corner}
@@ -57,6 +63,9 @@ proc latency {pin side} {
 # clock arrivals by group of sinks
 set groups [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
   set clocks [get_property $pin clocks]
   if {$clocks eq ""} {
     continue

@@ -91,7 +91,7 @@ $(LAYOUT_DIR)/reports/slvt.txt: $(LAYOUT_PLACED_NETLIST) scripts/slvt_share.tcl
 	cat $@
 
 # shift mode on the placed layout
-$(LAYOUT_DIR)/reports/shift_wns.txt: $(LAYOUT_PLACED_ODB) flow/shift_timing.tcl $(LAYOUT_SHIFT_SDC)
+$(LAYOUT_DIR)/reports/shift_wns.txt: $(LAYOUT_PLACED_ODB) flow/shift_timing.tcl flow/shift_mode.tcl $(LAYOUT_SHIFT_SDC)
 	rm -f $@
 	$(call layout_stage,shift_timing)
 	cat $@ $(LAYOUT_DIR)/reports/shift_tns.txt $(LAYOUT_DIR)/reports/shift_hold.txt
@@ -153,7 +153,7 @@ gds: $(LAYOUT_GDS)
 timing: $(LAYOUT_DIR)/reports/timing_targets.txt $(LAYOUT_DIR)/reports/scan_select.txt
 final: $(LAYOUT_GDS) timing $(LAYOUT_ROUTED_IMAGE)
 
-layout_timing_inputs = flow/corners.tcl flow/corner_report.tcl $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) $(LAYOUT_SHIFT_SDC)
+layout_timing_inputs = flow/corners.tcl flow/shift_mode.tcl flow/corner_report.tcl $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) $(LAYOUT_SHIFT_SDC)
 
 $(LAYOUT_DIR)/cts.sha256: FORCE
 	$(call stamp,flow/cts.tcl $(layout_timing_inputs),$(call settings_part,corners) $(call settings_part,clock))
@@ -212,7 +212,7 @@ $(LAYOUT_GDS): $(LAYOUT_FINAL_DEF) flow/gds.py
 
 # timing of the routed layout, one session for each mode and corner, then the specification's clock and lane
 # figures, which fail the target when one is missed
-$(LAYOUT_DIR)/reports/timing_%.txt: $(LAYOUT_FINAL_ODB) flow/final_timing.tcl flow/corner_report.tcl \
+$(LAYOUT_DIR)/reports/timing_%.txt: $(LAYOUT_FINAL_ODB) flow/final_timing.tcl flow/shift_mode.tcl flow/corner_report.tcl \
     $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) $(LAYOUT_SHIFT_SDC)
 	@mkdir -p $(LAYOUT_DIR)/logs
 	rm -f $@
@@ -228,19 +228,22 @@ $(LAYOUT_DIR)/reports/timing_targets.txt: $(foreach run,$(TIMING_RUNS),$(LAYOUT_
 	mv $@.new $@
 
 # the shift constraints drop the hold check from the rx pins to the capture flops, which holds only while
-# scan_en selects their scan input. this proves it on the final layout.
+# scan_en selects their scan input, and scan shift through the gated registers holds only while scan_en opens
+# every clock gate. this proves both on the final layout.
 $(LAYOUT_DIR)/reports/scan_select.txt: $(LAYOUT_FINAL_ODB) flow/scan_select.tcl
 	rm -f $@
 	$(call layout_stage,scan_select)
 	cat $@
 
-# the same check on a copy with one capture flop's scan enable taken through an inverter must fail on that flop
+# the same check on a copy with one capture flop's scan enable taken through an inverter and one clock gate's
+# test enable tied low must fail on both
 check_scan_select_bad_input: $(LAYOUT_FINAL_ODB)
 	rm -rf $(LAYOUT_DIR)/damaged_reports
 	$(layout_env) $(PNR) -exit flow/scan_select_bad_input.tcl > $(LAYOUT_DIR)/logs/scan_select_bad_input.log 2>&1; \
 	    test $$? -eq 1
 	grep '^FAIL g_lane\\\[3\\\]\.u_rx_capture\.rise_data\\\[5\\\].* SE passes INVx1' \
 	    $(LAYOUT_DIR)/damaged_reports/scan_select.txt
+	grep '^FAIL .*: SE passes TIELOx1' $(LAYOUT_DIR)/damaged_reports/scan_select.txt
 
 # picture of the routed block
 $(LAYOUT_ROUTED_IMAGE): $(LAYOUT_FINAL_DEF) flow/picture.tcl scripts/small_png.py

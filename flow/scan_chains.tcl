@@ -143,7 +143,13 @@ proc clock_root {flop} {
     if {$driver eq ""} {
       break
     }
-    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    # a clock gate belongs to the branch that clocks it
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
       return [$driver getName]
     }
     set net [[$driver findITerm A] getNet]
@@ -559,6 +565,14 @@ set loads {}
 foreach members $chains {
   foreach flop [lsearch -all -inline -not -exact $members lockup] {
     lappend loads [concat [center $flop] [list [$flop findITerm SE]]]
+  }
+}
+# the clock gates' test enables join the tree, so that repair leaves the port net alone
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set enable [$inst findITerm SE]
+    $enable disconnect
+    lappend loads [concat [center $inst] [list $enable]]
   }
 }
 set level 0

@@ -5,8 +5,10 @@ if {![info exists check_db]} {
 set block [ord::get_db_block]
 
 # every lane capture flop is a scan flop whose SE pin is the scan_en port through non-inverting buffers alone,
-# so scan_en at 1 selects its scan input
+# so scan_en at 1 selects its scan input. so is the test enable of every clock gate, which opens the gate in
+# shift mode.
 set checked 0
+set gates 0
 set failures {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -16,13 +18,16 @@ foreach inst [$block getInsts] {
       set capture 1
     }
   }
-  if {!$capture} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gates
+  } elseif {!$capture} {
     continue
-  }
-  incr checked
-  if {![regexp {^SDF[HL]x[0-9]+_ASAP7_75t_} [[$inst getMaster] getName]]} {
-    lappend failures "$name is a [[$inst getMaster] getName], not a scan flop"
-    continue
+  } else {
+    incr checked
+    if {![regexp {^SDF[HL]x[0-9]+_ASAP7_75t_} [[$inst getMaster] getName]]} {
+      lappend failures "$name is a [[$inst getMaster] getName], not a scan flop"
+      continue
+    }
   }
   set net [[$inst findITerm SE] getNet]
   set path {}
@@ -52,7 +57,7 @@ foreach inst [$block getInsts] {
 }
 
 set report [open $report_dir/scan_select.txt w]
-puts $report "$checked lane capture flops, [llength $failures] whose scan input scan_en does not select"
+puts $report "$checked lane capture flops and $gates clock gates, [llength $failures] that scan_en does not hold in shift mode"
 foreach line $failures {
   puts $report "FAIL $line"
 }
@@ -62,5 +67,5 @@ if {$checked == 0} {
 }
 if {$failures ne {}} {
   puts [join $failures "\n"]
-  error "[llength $failures] lane capture flops are not held on their scan input by scan_en"
+  error "[llength $failures] lane capture flops or clock gates are not held by scan_en"
 }

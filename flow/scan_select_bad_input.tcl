@@ -16,5 +16,21 @@ set inverted [odb::dbNet_create $block damaged_enable]
 $enable disconnect
 $enable connect $inverted
 
+# and the test enable of the first clock gate is tied low
+set gate ""
+foreach inst [$block getInsts] {
+  if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+    set gate $inst
+  }
+}
+if {$gate ne ""} {
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] damaged_tie]
+  set tied [odb::dbNet_create $block damaged_test_enable]
+  [$tie findITerm L] connect $tied
+  [$gate findITerm SE] disconnect
+  [$gate findITerm SE] connect $tied
+  puts "damaged gate [$gate getName]"
+}
+
 set check_db 1
 source [file join [file dirname [info script]] scan_select.tcl]

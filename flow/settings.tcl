@@ -116,6 +116,9 @@ set lane_trunk_buffer BUFx12f_ASAP7_75t_L
 set lane_hub_buffer BUFx16f_ASAP7_75t_L
 set lane_leaf_buffer BUFx12f_ASAP7_75t_L
 set lane_cluster_size 24
+# the lane's clock gates hang on its hub and drive their FIFO words with no tree behind them
+set lane_gate_cell ICGx3_ASAP7_75t_R
+set core_gate_cell ICGx5_ASAP7_75t_R
 # cells of the forwarded clock path from each tx divider to its pin
 set forwarded_divider SDFLx1_ASAP7_75t_L
 set forwarded_inverter INVx1_ASAP7_75t_L

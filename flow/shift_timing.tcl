@@ -9,6 +9,8 @@ puts -nonewline $messages
 if {[regexp -nocase {warning|error} $messages]} {
   error "$::env(SHIFT_SDC) does not read cleanly"
 }
+source [file join [file dirname [info script]] shift_mode.tcl]
+hold_scan_enable_at_flops
 
 # timing in shift mode at the slow corner with ideal clocks
 source $platform/setRC.tcl

@@ -77,7 +77,12 @@ proc branch_of {inst} {
     if {$name eq "port_buffer_core_clk"} {
       return "core_clk root"
     }
-    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
       return "after $name"
     }
     set net [[$driver findITerm A] getNet]
