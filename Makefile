@@ -33,6 +33,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/load_rates.mk
 
 # the last netlist and layout of the flow
 LAYOUT_PLACED_NETLIST ?= build/layout/$(TOP).placed.v
