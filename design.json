@@ -4,6 +4,7 @@
     "rtl/sync_bits.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_mux.sv",
+    "rtl/clock_gate.sv",
     "rtl/map_sram.sv",
     "rtl/history_sram.sv",
     "rtl/rx_capture.sv",

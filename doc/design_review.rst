@@ -12,7 +12,9 @@ flow run that covers the case. Testbench runs are named by their plusargs
 A second pass over the fixed plan found five more cases (R1 to R5). They are
 handled the same way. A third pass, over the rules added for resets in
 operation (the close by lane order and the skip of an empty round), found
-the cases R6 to R16.
+the cases R6 to R16. The clock gates of release 1.1 add the cases R17 to R24,
+found by working the resets and the load condition of each gated group
+through the plan.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +244,81 @@ the cases R6 to R16.
      - A jump drops every tag, and the lane reports the tag again while its
        run goes on.
      - the window models
+   * - R17
+     - With enables taken from the load conditions alone, core_rst_n asserted
+       in a departure opened no gate of the slot entries, the
+       previous-outcome register, the feedline counters, CONTROL, TIMERS or
+       the drop counters, so they kept their values through the reset and the
+       cut round's codes were sent after release (R14 again).
+     - high
+     - Every group that the core reset clears has core_reset_n, the
+       registered output of the core reset synchronizer, in its enable, so
+       its gate is open for the whole reset.
+     - ``midreset`` (core_rst_n of 100 ns in a departure), ``resets``,
+       ``minreset``
+   * - R18
+     - The received-tone maps have no reset and are cleared by slot_clear
+       alone. A map gate that opened only for records kept a slot's tones
+       through a core reset, and the first round after release dropped its
+       good records as duplicates.
+     - high
+     - slot_clear is in the enable of every map gate. The round window holds
+       it high during core reset and pulses it at every leave.
+     - ``resets``, ``midreset``; every run for the clear at a leave
+   * - R19
+     - The exact load condition of a received-tone map is the count decision
+       of the window check (parity over 15 bits, the tag distance and a read
+       of the map itself), which has the depth of the count register's own
+       path but must reach the gate earlier. An enable that settled late lost
+       the tone, a later duplicate was counted, and the round closed by count
+       with a stabilizer never written and its mask bit clear.
+     - medium
+     - The enable is rec_valid with tag bit 0 and the feedline, all registers
+       of the lane FIFO. The count decision stays in the data select, so a
+       record that is not counted opens the gate and loads the same value.
+     - ``errors`` (duplicates on every lane), ``workload``
+   * - R20
+     - A row gate of the assembly buffer that opened only for writes missed
+       the packer's read and clear of the row. The next round of that slot
+       then sent the old codes of every stabilizer that it did not receive.
+     - high
+     - The read of the row in that slot is in the row's enable. In an open
+       row the columns that no lane writes keep their code, or clear when the
+       row is read.
+     - ``workload`` (every flit compared), ``missing``, ``errors``
+   * - R21
+     - A drop counter gate that opened only on drop pulses ignored a write
+       that clears the counter in a cycle without a drop.
+     - low
+     - The clear write of the counter is in its enable.
+     - ``errors``, ``stopclk`` (counters written to zero and read back)
+   * - R22
+     - core_reset_n falls asynchronously. Falling just before a rising edge
+       of core_clk, it can catch a gate's latch in its setup window, and the
+       gate may pass a shortened pulse, so the registers of its group may take
+       unknown values on that edge.
+     - low
+     - None beyond the minimum reset length. The 100 ns reset keeps the gate
+       open for more than 100 later edges, so every register takes its reset
+       value. Every other enable comes from registers that change only on the
+       clock edge.
+     - stated; a testbench cannot show a shortened pulse, and ``minreset``
+       covers the resets at their minimum lengths
+   * - R23
+     - A gate without its test enable would stop its group in shift mode and
+       break the scan chains through it.
+     - medium
+     - The test enable of every gate is scan_en.
+     - the scan shift simulation through every chain, on the first layout
+       with the gates
+   * - R24
+     - The exact clear of a slot's feedline counters and error bits is the
+       window's leave decision, too deep for a gate. A gate that opened only
+       for counted records missed the clear at a skip or a jump, so the next
+       round in that slot started from the old counts and closed by count
+       before its records had arrived.
+     - high
+     - The enable also holds send_done, round_write, and an empty slot while
+       a far tag is held or the other slot has counted a record. Every
+       departure, skip, jump and ROUND write implies one of them.
+     - ``missing`` (skips and jumps), ``tagwrap``, ``midreset``

@@ -97,7 +97,8 @@ The modes are ``func`` and ``shift``. In shift mode test_mode and scan_en are
 1, and every flop, including lane capture, the reg_clk flops and the tx
 dividers, is clocked from the core_clk pin at 10 ns. A clock mux in each lane
 and one in the register port select core_clk when test_mode is 1. The muxes
-stand behind the ``clock_mux`` wrapper. In functional operation test_mode and
+stand behind the ``clock_mux`` wrapper. scan_en also opens every clock gate,
+so each flop takes every shift edge. In functional operation test_mode and
 scan_en are 0. Sixteen scan chains of at most 800 flops each run from
 scan_in[i] to scan_out[i]. They are stitched by location after the first
 global placement. The RTL ties scan_out low.
@@ -847,7 +848,8 @@ Units
 
 Wrappers hold every cell that is not plain logic: ``sync_bits`` (two-flop
 synchronizer), ``reset_sync`` (asynchronous assertion, synchronous release),
-``clock_mux``, ``map_sram`` and ``history_sram``.
+``clock_mux``, ``clock_gate`` (the kit's integrated clock gate with its test
+enable), ``map_sram`` and ``history_sram``.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -1018,6 +1020,196 @@ after each rx_fclk edge. The late capture clock may exceed the early data
 arrival by about 202 ps, so with about 40 ps of data path the capture clock
 must arrive by about 229 ps; the plan gives 200 ps. If the capture clock
 cannot be made that early, the 17 data paths get matched delay instead.
+
+Clock gating
+------------
+
+Most registers of the block load in a few cycles of each round. The groups
+that are idle most of the time, and whose load condition is known early in the
+cycle, take their clock through an integrated clock gate of the kit, behind the
+``clock_gate`` wrapper. The gate latches its
+enable while the clock is low and passes the next rising edge when the enable
+or the test enable is 1. A gated register takes its next value on every edge
+that reaches it, so the enable replaces the hold term of that value. Where
+only part of an open group may change, as in the columns of an array row that
+a write does not name, that part keeps its value through its own data select.
+
+The gate samples its enable at its own clock pin, which is ahead of the
+registers that it drives, so an enable has less time than a data path of the
+same clock. Each enable is therefore a register or a short decode of
+registers. Where the exact load condition comes from a deep cone, the enable
+is a wider condition taken from registers and the data select keeps what must
+not change. This applies to the received-tone maps, whose count decision is
+the result of the window check, and to the feedline counters, whose clear is
+the window's leave decision. A slot is cleared only at a departure
+(send_done), a skip, a jump or a ROUND write, and a skip or a jump needs an
+empty slot with a far tag held or with records in the other slot, so these
+registers in the enable cover every clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Registers (each gate)
+     - Gates
+     - Enable
+     - Source of the enable
+   * - slot_entry, one slot and row
+     - stabilizer_array
+     - 3,072 (64)
+     - 48
+     - a lookup result writes the row in that slot, the packer reads the row
+       in that slot, or core reset
+     - write_valid, write_slot and write_index of the lookups, read_valid,
+       read_slot and read_row of the packer, core_reset_n
+   * - previous_outcome, one row
+     - stabilizer_array
+     - 768 (32)
+     - 24
+     - the packer reads the row, or core reset
+     - read_valid and read_row of the packer, core_reset_n
+   * - row_event, row_leak
+     - stabilizer_array
+     - 64 (64)
+     - 1
+     - the packer reads a row
+     - read_valid
+   * - tone_map, one slot and feedline (each lane)
+     - map_lookup
+     - 1,536 (12)
+     - 128
+     - the slot is cleared, or a record of the slot (tag bit 0) and feedline
+       leaves the FIFO, whether it is counted or not
+     - slot_clear of the round window, rec_valid and rec_data of the lane
+       FIFO
+   * - map_rdata (each lane)
+     - map_lookup
+     - 224 (28)
+     - 8
+     - a register access reads or writes the map SRAM
+     - map_pending
+   * - entries, one word (each lane, rxI_fclk)
+     - rx_fifo
+     - 2,176 (34)
+     - 64
+     - the write side writes the word
+     - write_count and write_gray, the synchronized read pointer and the
+       ready flags of the write side
+   * - feedline_count and feedline_error, one slot
+     - round_window
+     - 640 (320)
+     - 2
+     - a counted record of the slot from any lane, a ROUND write, send_done,
+       or the slot empty while a far tag is held or the other slot has
+       counted a record, or core reset
+     - count_valid and count_slot of the lookups, round_write, send_done,
+       filled and the newest far tag of the round window, core_reset_n
+   * - flit
+     - event_packer
+     - 32 (32)
+     - 1
+     - a flit is loaded
+     - flit_number, the synchronized xoff and close_valid
+   * - history_buffer
+     - event_packer
+     - 96 (96)
+     - 1
+     - a payload flit is loaded at index 0, 1 or 2 of its history word
+     - as for flit
+   * - upper_half
+     - event_packer
+     - 32 (32)
+     - 1
+     - a payload flit is loaded at an even index
+     - as for flit
+   * - control (CONTROL)
+     - reg_block
+     - 10 (10)
+     - 1
+     - a write to CONTROL, or core reset
+     - access_valid, access_write and access_addr of the register port,
+       core_reset_n
+   * - timers (TIMERS)
+     - reg_block
+     - 16 (16)
+     - 1
+     - a write to TIMERS, or core reset
+     - as for control
+   * - drop_count, one counter
+     - reg_block
+     - 80 (16)
+     - 5
+     - a drop pulse of the counter from any lane, a write to the counter, or
+       core reset
+     - the drop pulses of the lookups, the access registers, core_reset_n
+   * - access_rdata
+     - reg_block
+     - 32 (32)
+     - 1
+     - an access completes
+     - access_valid, round_write, map_done, history_done and the decode of
+       access_addr
+   * - Total
+     -
+     - 8,778
+     - 286
+     -
+     -
+
+The counts are RTL registers. Synthesis removes the spare bit of both beats
+of every FIFO word, so 2,048 FIFO registers remain. At full rate a row of
+the assembly buffer opens for at most 33 of every 192 cycles (32 writes and a
+clear), a received-tone map for 13 (12 records and a clear), a FIFO word for
+one rx_fclk cycle in eight and a previous-outcome row once a round. The
+feedline counters of a slot are open while its records arrive, and the other
+groups open only for the packer's flits, register accesses and drops. Between
+rounds every gated group of core_clk is closed. The FIFO words keep loading,
+because every word is written whether or not it carries a record.
+
+The same rule opens every gate in each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - What opens a gate
+   * - func
+     - its enable, with scan_en at 0
+   * - shift
+     - scan_en, so every flop of a chain takes each shift edge
+   * - capture cycle of a scan test (test_mode 1, scan_en 0)
+     - its enable, so a gated register captures what the functional logic
+       would load
+
+These stay ungated:
+
+- the lane capture flops, whose clock spread is the link's budget;
+- every synchronizer and reset synchronizer, and the flops that launch a
+  synchronized level or pointer, the FIFO pointers among them;
+- the register port, which launches the read data into reg_clk and takes the
+  held access from it;
+- the tx beat flops and dividers;
+- the control state of every unit, the round window's slot state among it,
+  and the registers that load in most cycles (the FIFO read register and the
+  lookup pipeline);
+- close_mask, whose load follows the close by count, a 64-feedline reduction
+  too deep for an enable.
+
+Every group that the core reset clears has core_reset_n, the output of the
+core reset synchronizer, in its enable, so its gate is open while the reset is
+asserted and the group takes its reset value. The received-tone maps have no
+reset, and are cleared by slot_clear, which the round window holds high during
+core reset. After release each gate opens on its functional enable, which
+holds the whole load condition of its group, so the first load after a reset
+is not lost. core_reset_n falls
+asynchronously, so a gate whose enable contains it may pass a shortened pulse
+on the first edge of a reset. The reset lasts at least 100 ns, so the gate is
+open for every later edge and the group still takes its reset value.
+
+The gates stand in the core_clk tree and, for the FIFO words, in each lane's
+rxI_fclk tree below the capture flops' buffer. The registers behind them are
+sinks of their clock with the targets given under Clock trees.
 
 Verification
 ------------

@@ -44,8 +44,8 @@ module corona_sag #(
   input  logic        core_rst_n,
   input  logic        rx_rst_n,
   input  logic        test_mode,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [15:0] scan_out
@@ -176,6 +176,7 @@ module corona_sag #(
       .core_rst_n(core_rst_n),
       .rx_rst_n(rx_rst_n),
       .core_reset_n(core_reset_n),
+      .scan_en(scan_en),
       .write_word(capture_word),
       .read_running(lane_running[lane]),
       .rec_valid(rec_valid),
@@ -187,6 +188,7 @@ module corona_sag #(
     ) u_map_lookup (
       .clock(core_clk),
       .reset_n(core_reset_n),
+      .scan_en(scan_en),
       .rec_valid(rec_valid),
       .rec_data(rec_data),
       .lane_enable(lane_enable[lane]),
@@ -226,6 +228,7 @@ module corona_sag #(
   ) u_round_window (
     .clock(core_clk),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .lane_enable(lane_enable),
     .timeout(timeout),
     .skew_timeout(skew_timeout),
@@ -258,6 +261,7 @@ module corona_sag #(
   ) u_stabilizer_array (
     .clock(core_clk),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .write_valid(write_valid),
     .write_slot(write_slot),
     .write_index(write_index),
@@ -275,6 +279,7 @@ module corona_sag #(
   ) u_event_packer (
     .clock(core_clk),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .xoff(xoff),
     .close_valid(close_valid),
     .close_slot(close_slot),
@@ -359,6 +364,7 @@ module corona_sag #(
   ) u_reg_block (
     .clock(core_clk),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_addr(access_addr),

@@ -3,6 +3,7 @@ module event_packer #(
 ) (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         scan_en,
   input  logic         xoff,
   input  logic         close_valid,
   input  logic         close_slot,
@@ -34,7 +35,12 @@ module event_packer #(
   logic         load;
   logic         read_next;
   logic [31:0]  flit_next;
+  logic         flit_clock;
+  logic         upper_load;
+  logic         upper_clock;
   logic [31:0]  upper_half;
+  logic         history_load;
+  logic         history_clock;
   logic [95:0]  history_buffer;
   logic [4:0]   round_tag;
 
@@ -75,10 +81,15 @@ module event_packer #(
     endcase
   end
 
-  always_ff @(posedge clock) begin
-    if (load) begin
-      flit <= flit_next;
-    end
+  clock_gate u_flit_gate (
+    .clock       (clock),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clock (flit_clock)
+  );
+
+  always_ff @(posedge flit_clock) begin
+    flit <= flit_next;
   end
 
   // row reads
@@ -96,17 +107,31 @@ module event_packer #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (load & payload & ~payload_index[0]) begin
-      upper_half <= {row_leak[31:16], row_event[31:16]};
-    end
+  assign upper_load = load & payload & ~payload_index[0];
+
+  clock_gate u_upper_gate (
+    .clock       (clock),
+    .enable      (upper_load),
+    .test_enable (scan_en),
+    .gated_clock (upper_clock)
+  );
+
+  always_ff @(posedge upper_clock) begin
+    upper_half <= {row_leak[31:16], row_event[31:16]};
   end
 
   // history words
-  always_ff @(posedge clock) begin
-    if (load & payload & (payload_index[1:0] != 2'b11)) begin
-      history_buffer <= {flit_next, history_buffer[95:32]};
-    end
+  assign history_load = load & payload & (payload_index[1:0] != 2'b11);
+
+  clock_gate u_history_gate (
+    .clock       (clock),
+    .enable      (history_load),
+    .test_enable (scan_en),
+    .gated_clock (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
+    history_buffer <= {flit_next, history_buffer[95:32]};
   end
 
   always_ff @(posedge clock) begin

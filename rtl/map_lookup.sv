@@ -3,6 +3,7 @@ module map_lookup #(
 ) (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        rec_valid,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0] rec_data,
@@ -59,8 +60,13 @@ module map_lookup #(
   logic             duplicate_drop;
   logic             counted;
 
+  // verilator lint_off MULTIDRIVEN
+  // written feedline by feedline, each behind its own clock gate
   logic [TONES-1:0] tone_map [2][8];
+  // verilator lint_on MULTIDRIVEN
+  logic [TONES-1:0] tone_map_copy [2][8];
   logic [TONES-1:0] tone_map_next [2][8];
+  logic [7:0]       tone_map_enable [2];
 
   logic [2:0]       run_length;
   logic             run_continues;
@@ -75,6 +81,7 @@ module map_lookup #(
   // verilator lint_on UNUSEDSIGNAL
   logic             entry_usable;
   logic             map_pending;
+  logic             map_read_clock;
 
   // record fields
   assign feedline = rec_data[15:13];
@@ -99,8 +106,11 @@ module map_lookup #(
     end
   end
 
-  // A slot cleared in this cycle still shows the old round's tones, so they are masked here.
-  assign received = |(tone_map[slot][feedline] & tone_select) & ~slot_clear[slot];
+  // the maps are read through a copy of the whole array, because an array read by index is taken for a
+  // memory, which may have only one write clock. A slot cleared in this cycle still shows the old round's
+  // tones, so they are masked here.
+  assign tone_map_copy = tone_map;
+  assign received = |(tone_map_copy[slot][feedline] & tone_select) & ~slot_clear[slot];
 
   // window check, first row that applies
   always_comb begin
@@ -154,11 +164,14 @@ module map_lookup #(
   end
 
   // received-tone maps
-  // The maps have no reset of their own because round_window holds slot_clear high during core reset.
+  // the maps have no reset of their own because round_window holds slot_clear high during core reset.
+  // a map opens for every record of its slot and feedline, counted or not, because the count decision
+  // is too deep to reach a clock gate in time. only a counted record then sets its tone.
   always_comb begin
     for (int map_slot = 0; map_slot < 2; map_slot++) begin
       for (int line = 0; line < 8; line++) begin
-        tone_map_next[map_slot][line] = slot_clear[map_slot] ? '0 : tone_map[map_slot][line];
+        tone_map_enable[map_slot][line] = slot_clear[map_slot] | (rec_valid & (slot == map_slot[0]) & (feedline == line[2:0]));
+        tone_map_next[map_slot][line] = slot_clear[map_slot] ? '0 : tone_map_copy[map_slot][line];
         if (counted && slot == map_slot[0] && feedline == line[2:0]) begin
           tone_map_next[map_slot][line] = tone_map_next[map_slot][line] | tone_select;
         end
@@ -166,8 +179,21 @@ module map_lookup #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    tone_map <= tone_map_next;
+  for (genvar map_slot = 0; map_slot < 2; map_slot++) begin : g_map_slot
+    for (genvar line = 0; line < 8; line++) begin : g_line
+      logic map_clock;
+
+      clock_gate u_tone_map_gate (
+        .clock       (clock),
+        .enable      (tone_map_enable[map_slot][line]),
+        .test_enable (scan_en),
+        .gated_clock (map_clock)
+      );
+
+      always_ff @(posedge map_clock) begin
+        tone_map[map_slot][line] <= tone_map_next[map_slot][line];
+      end
+    end
   end
 
   // far tag runs
@@ -249,10 +275,15 @@ module map_lookup #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (map_pending) begin
-      map_rdata <= sram_data;
-    end
+  clock_gate u_map_read_gate (
+    .clock       (clock),
+    .enable      (map_pending),
+    .test_enable (scan_en),
+    .gated_clock (map_read_clock)
+  );
+
+  always_ff @(posedge map_read_clock) begin
+    map_rdata <= sram_data;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module reg_block #(
 ) (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         scan_en,
   input  logic         access_valid,
   input  logic         access_write,
   input  logic [11:0]  access_addr,
@@ -40,14 +41,23 @@ module reg_block #(
   localparam logic [7:0] TIMEOUT_RESET = 8'(STABILIZERS / 8 + STABILIZERS / 16 + 8);
   localparam logic [7:0] SKEW_TIMEOUT_RESET = 8'(STABILIZERS / 16 - 8);
 
+  logic        control_enable;
+  logic        control_clock;
   logic [9:0]  control;
+  logic        timers_enable;
+  logic        timers_clock;
   logic [15:0] timers;
   logic [2:0]  status;
   logic [2:0]  status_set;
   logic [2:0]  status_clear;
+  // verilator lint_off MULTIDRIVEN
+  // each counter behind its own clock gate
   logic [15:0] drop_count [5];
+  // verilator lint_on MULTIDRIVEN
+  logic [15:0] drop_count_copy [5];
   logic [7:0]  drop_pulses [5];
   logic [4:0]  drop_clear;
+  logic [4:0]  drop_enable;
   logic [3:0]  drop_increment [5];
   logic [16:0] drop_sum [5];
   logic [2:0]  lane;
@@ -56,6 +66,7 @@ module reg_block #(
   logic        history_select;
   logic        immediate;
   logic        complete;
+  logic        read_clock;
   logic [31:0] read_value;
 
   // decode
@@ -66,17 +77,36 @@ module reg_block #(
   assign immediate = ~(access_write & (access_addr == 12'h002)) & ~map_allowed & ~(history_select & ~access_write);
 
   // control and timers
-  always_ff @(posedge clock) begin
+  assign control_enable = ~reset_n | (access_valid & access_write & (access_addr == 12'h001));
+  assign timers_enable = ~reset_n | (access_valid & access_write & (access_addr == 12'h003));
+
+  clock_gate u_control_gate (
+    .clock       (clock),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clock (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
     if (!reset_n) begin
       control <= 10'h300;
+    end else begin
+      control <= access_wdata[9:0];
+    end
+  end
+
+  clock_gate u_timers_gate (
+    .clock       (clock),
+    .enable      (timers_enable),
+    .test_enable (scan_en),
+    .gated_clock (timers_clock)
+  );
+
+  always_ff @(posedge timers_clock) begin
+    if (!reset_n) begin
       timers <= {SKEW_TIMEOUT_RESET, TIMEOUT_RESET};
-    end else if (access_valid & access_write) begin
-      if (access_addr == 12'h001) begin
-        control <= access_wdata[9:0];
-      end
-      if (access_addr == 12'h003) begin
-        timers <= access_wdata[15:0];
-      end
+    end else begin
+      timers <= access_wdata[15:0];
     end
   end
 
@@ -100,6 +130,10 @@ module reg_block #(
   end
 
   // drop counters
+  // read through a copy of the whole array, because an array read by index is taken for a memory, which may
+  // have only one write clock
+  assign drop_count_copy = drop_count;
+
   assign drop_pulses[0] = drop_parity;
   assign drop_pulses[1] = drop_stray;
   assign drop_pulses[2] = drop_overrun;
@@ -109,6 +143,7 @@ module reg_block #(
   always_comb begin
     for (int counter = 0; counter < 5; counter++) begin
       drop_clear[counter] = access_valid & access_write & (access_addr == 12'h010 + 12'(counter));
+      drop_enable[counter] = ~reset_n | drop_clear[counter] | (drop_pulses[counter] != 8'd0);
     end
   end
 
@@ -118,12 +153,21 @@ module reg_block #(
       for (int index = 0; index < 8; index++) begin
         drop_increment[counter] = drop_increment[counter] + {3'd0, drop_pulses[counter][index]};
       end
-      drop_sum[counter] = {1'b0, drop_count[counter]} + {13'd0, drop_increment[counter]};
+      drop_sum[counter] = {1'b0, drop_count_copy[counter]} + {13'd0, drop_increment[counter]};
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int counter = 0; counter < 5; counter++) begin
+  for (genvar counter = 0; counter < 5; counter++) begin : g_drop
+    logic drop_clock;
+
+    clock_gate u_drop_gate (
+      .clock       (clock),
+      .enable      (drop_enable[counter]),
+      .test_enable (scan_en),
+      .gated_clock (drop_clock)
+    );
+
+    always_ff @(posedge drop_clock) begin
       if (!reset_n | drop_clear[counter]) begin
         drop_count[counter] <= 16'd0;
       end else if (drop_sum[counter][16]) begin
@@ -168,11 +212,11 @@ module reg_block #(
         12'h002: read_value = {8'd0, round_count};
         12'h003: read_value = {16'd0, timers};
         12'h004: read_value = {29'd0, status};
-        12'h010: read_value = {16'd0, drop_count[0]};
-        12'h011: read_value = {16'd0, drop_count[1]};
-        12'h012: read_value = {16'd0, drop_count[2]};
-        12'h013: read_value = {16'd0, drop_count[3]};
-        12'h014: read_value = {16'd0, drop_count[4]};
+        12'h010: read_value = {16'd0, drop_count_copy[0]};
+        12'h011: read_value = {16'd0, drop_count_copy[1]};
+        12'h012: read_value = {16'd0, drop_count_copy[2]};
+        12'h013: read_value = {16'd0, drop_count_copy[3]};
+        12'h014: read_value = {16'd0, drop_count_copy[4]};
         default: read_value = 32'd0;
       endcase
     end
@@ -191,10 +235,15 @@ module reg_block #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (complete) begin
-      access_rdata <= read_value;
-    end
+  clock_gate u_read_gate (
+    .clock       (clock),
+    .enable      (complete),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    access_rdata <= read_value;
   end
 
 endmodule

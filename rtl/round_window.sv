@@ -3,6 +3,7 @@ module round_window #(
 ) (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic [7:0]  lane_enable,
   input  logic [7:0]  timeout,
   input  logic [7:0]  skew_timeout,
@@ -44,8 +45,14 @@ module round_window #(
   phase_t phase;
   phase_t phase_next;
 
+  // verilator lint_off MULTIDRIVEN
+  // written slot by slot, each slot behind its own clock gate
   logic [COUNT_WIDTH-1:0] feedline_count [2][64];
   logic [63:0]            feedline_error [2];
+  // verilator lint_on MULTIDRIVEN
+  logic [COUNT_WIDTH-1:0] feedline_count_copy [2][64];
+  logic [63:0]            feedline_error_copy [2];
+  logic [1:0]             count_enable;
   logic [7:0]             lane_copy [2];
   logic [1:0]             started;
   logic [7:0]             moved [2];
@@ -106,15 +113,20 @@ module round_window #(
   end
 
   // completion and mask
+  // read through copies of the whole arrays, because an array read by index is taken for a memory, which may
+  // have only one write clock
+  assign feedline_count_copy = feedline_count;
+  assign feedline_error_copy = feedline_error;
+
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       enabled[slot] = lane_copy[slot] & lane_enable;
       for (int line = 0; line < 64; line++) begin
-        missing[slot][line] = (feedline_count[slot][line] != COUNT_WIDTH'(TONES)) | feedline_error[slot][line] | ~enabled[slot][line / 8];
+        missing[slot][line] = (feedline_count_copy[slot][line] != COUNT_WIDTH'(TONES)) | feedline_error_copy[slot][line] | ~enabled[slot][line / 8];
       end
       complete[slot] = started[slot];
       for (int line = 0; line < 64; line++) begin
-        complete[slot] = complete[slot] & ((feedline_count[slot][line] == COUNT_WIDTH'(TONES)) | ~enabled[slot][line / 8]);
+        complete[slot] = complete[slot] & ((feedline_count_copy[slot][line] == COUNT_WIDTH'(TONES)) | ~enabled[slot][line / 8]);
       end
     end
   end
@@ -262,23 +274,53 @@ module round_window #(
     end
   end
 
-  // slot state
-  always_ff @(posedge clock) begin
+  // feedline counters and error bits
+  // the clear of a slot is the leave decision, which is too deep for a clock gate, so the gate opens on the
+  // registers that every clear implies: a ROUND write, send_done, or an empty slot while a far tag is held
+  // or the other slot has counted a record. It also opens for every count of the slot.
+  always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
+      count_enable[slot] = ~reset_n | round_write | send_done | (~filled[slot] & (ahead[0] | filled[~slot[0]]));
+      for (int lane = 0; lane < 8; lane++) begin
+        count_enable[slot] = count_enable[slot] | (count_valid[lane] & (count_slot[lane] == slot[0]));
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic count_clock;
+
+    clock_gate u_count_gate (
+      .clock       (clock),
+      .enable      (count_enable[slot]),
+      .test_enable (scan_en),
+      .gated_clock (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
       if (!reset_n || clear[slot]) begin
         for (int line = 0; line < 64; line++) begin
           feedline_count[slot][line] <= '0;
         end
         feedline_error[slot] <= '0;
+      end else begin
+        for (int line = 0; line < 64; line++) begin
+          feedline_count[slot][line] <= feedline_count_copy[slot][line] + COUNT_WIDTH'(increment[slot][line]);
+        end
+        feedline_error[slot] <= feedline_error_copy[slot] | error_set[slot];
+      end
+    end
+  end
+
+  // slot state
+  always_ff @(posedge clock) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (!reset_n || clear[slot]) begin
         moved[slot] <= '0;
         started[slot] <= 1'b0;
         filled[slot] <= 1'b0;
         age[slot] <= 8'd0;
       end else begin
-        for (int line = 0; line < 64; line++) begin
-          feedline_count[slot][line] <= feedline_count[slot][line] + COUNT_WIDTH'(increment[slot][line]);
-        end
-        feedline_error[slot] <= feedline_error[slot] | error_set[slot];
         moved[slot] <= moved[slot] | lane_counts[slot];
         started[slot] <= started[slot] | slot_counts[slot] | far_start;
         filled[slot] <= filled[slot] | slot_counts[slot];

@@ -4,13 +4,19 @@ module rx_fifo (
   input  logic        core_rst_n,
   input  logic        rx_rst_n,
   input  logic        core_reset_n,
+  input  logic        scan_en,
   input  logic [33:0] write_word,
   output logic        read_running,
   output logic        rec_valid,
   output logic [15:0] rec_data
 );
 
+  // verilator lint_off MULTIDRIVEN
+  // written word by word, each word behind its own clock gate
   logic [33:0] entries [8];
+  // verilator lint_on MULTIDRIVEN
+  logic [33:0] entries_copy [8];
+  logic [7:0]  entry_enable;
 
   logic        write_ready;
   logic        write_pointer_run;
@@ -95,9 +101,25 @@ module rx_fifo (
     end
   end
 
-  always_ff @(posedge write_clock) begin
-    if (write_enable) begin
-      entries[write_count[2:0]] <= write_word;
+  // fifo words
+  always_comb begin
+    for (int word = 0; word < 8; word++) begin
+      entry_enable[word] = write_enable & (write_count[2:0] == word[2:0]);
+    end
+  end
+
+  for (genvar word = 0; word < 8; word++) begin : g_word
+    logic word_clock;
+
+    clock_gate u_entry_gate (
+      .clock       (write_clock),
+      .enable      (entry_enable[word]),
+      .test_enable (scan_en),
+      .gated_clock (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      entries[word] <= write_word;
     end
   end
 
@@ -143,7 +165,10 @@ module rx_fifo (
   // read pointer, one word every two cycles
   assign take_word = read_run & ~second_beat & (read_gray != write_gray_core);
   assign read_count_next = read_count + 4'd1;
-  assign head_word = entries[read_count[2:0]];
+  // read through a copy of the whole array, because an array read by index is taken for a memory, which may
+  // have only one write clock
+  assign entries_copy = entries;
+  assign head_word = entries_copy[read_count[2:0]];
 
   always_ff @(posedge read_clock) begin
     if (!read_run) begin

@@ -3,6 +3,7 @@ module stabilizer_array #(
 ) (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic [7:0]  write_valid,
   input  logic [7:0]  write_slot,
   input  logic [79:0] write_index,
@@ -19,12 +20,21 @@ module stabilizer_array #(
   logic [7:0]  row_select [2][ROWS];
   logic [7:0]  column_low [32];
   logic [7:0]  column_high [32];
+  // verilator lint_off MULTIDRIVEN
+  // written row by row, each row behind its own clock gate
   logic [1:0]  slot_entry [2][ROWS][32];
+  logic [31:0] previous_outcome [ROWS];
+  // verilator lint_on MULTIDRIVEN
+  logic [1:0]  slot_entry_copy [2][ROWS][32];
+  logic [31:0] previous_outcome_copy [ROWS];
   logic [1:0]  slot_entry_next [2][ROWS][32];
   logic [1:0]  scatter_code [2][ROWS][32];
-  logic [31:0] previous_outcome [ROWS];
   logic [31:0] previous_outcome_next [ROWS];
   logic [ROWS-1:0] read_hit;
+  logic [ROWS-1:0] row_clear [2];
+  logic [ROWS-1:0] entry_enable [2];
+  logic [ROWS-1:0] outcome_enable;
+  logic        read_clock;
   logic [1:0]  read_entry [32];
   logic [31:0] read_previous;
 
@@ -67,46 +77,90 @@ module stabilizer_array #(
     end
   end
 
-  // hold and clear
-  // a written code is never 00, so the OR of its two bits doubles as the write enable
+  // array reads
+  // every read goes through a copy of the whole array. an array read by index is taken for a memory
+  // when the RTL is read, and a memory may have only one write clock.
+  assign slot_entry_copy = slot_entry;
+  assign previous_outcome_copy = previous_outcome;
+
+  // row enables
+  // a row opens for a write into any of its columns, for the packer's read and clear, and in reset
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        row_clear[slot][row] = read_hit[row] & (read_slot == slot[0]);
+        entry_enable[slot][row] = ~reset_n | (|row_select[slot][row]) | row_clear[slot][row];
+      end
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      outcome_enable[row] = ~reset_n | read_hit[row];
+    end
+  end
+
+  // write and clear within an open row
+  // a written code is never 00, so the OR of its two bits doubles as the column's write select
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       for (int row = 0; row < ROWS; row++) begin
         for (int column = 0; column < 32; column++) begin
           if (scatter_code[slot][row][column] != 2'b00) begin
             slot_entry_next[slot][row][column] = scatter_code[slot][row][column];
-          end else if (read_hit[row] & (read_slot == slot[0])) begin
+          end else if (row_clear[slot][row]) begin
             slot_entry_next[slot][row][column] = 2'b00;
           end else begin
-            slot_entry_next[slot][row][column] = slot_entry[slot][row][column];
+            slot_entry_next[slot][row][column] = slot_entry_copy[slot][row][column];
           end
         end
       end
     end
   end
 
-  // previous outcome from codes 01 and 11
+  // previous outcome from codes 01 and 11 of the row being read
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
       for (int column = 0; column < 32; column++) begin
-        if (read_hit[row] & slot_entry[read_slot][row][column][0]) begin
-          previous_outcome_next[row][column] = slot_entry[read_slot][row][column][1];
+        if (slot_entry_copy[read_slot][row][column][0]) begin
+          previous_outcome_next[row][column] = slot_entry_copy[read_slot][row][column][1];
         end else begin
-          previous_outcome_next[row][column] = previous_outcome[row][column];
+          previous_outcome_next[row][column] = previous_outcome_copy[row][column];
         end
       end
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int row = 0; row < ROWS; row++) begin
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    logic outcome_clock;
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic entry_clock;
+
+      clock_gate u_entry_gate (
+        .clock       (clock),
+        .enable      (entry_enable[slot][row]),
+        .test_enable (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        if (!reset_n) begin
+          slot_entry[slot][row] <= '{default: 2'b00};
+        end else begin
+          slot_entry[slot][row] <= slot_entry_next[slot][row];
+        end
+      end
+    end
+
+    clock_gate u_outcome_gate (
+      .clock       (clock),
+      .enable      (outcome_enable[row]),
+      .test_enable (scan_en),
+      .gated_clock (outcome_clock)
+    );
+
+    always_ff @(posedge outcome_clock) begin
       if (!reset_n) begin
-        slot_entry[0][row] <= '{default: 2'b00};
-        slot_entry[1][row] <= '{default: 2'b00};
         previous_outcome[row] <= 32'd0;
       end else begin
-        slot_entry[0][row] <= slot_entry_next[0][row];
-        slot_entry[1][row] <= slot_entry_next[1][row];
         previous_outcome[row] <= previous_outcome_next[row];
       end
     end
@@ -119,18 +173,23 @@ module stabilizer_array #(
     read_previous = 32'd0;
     for (int row = 0; row < ROWS; row++) begin
       if (read_row == row[4:0]) begin
-        read_entry = slot_entry[read_slot][row];
-        read_previous = previous_outcome[row];
+        read_entry = slot_entry_copy[read_slot][row];
+        read_previous = previous_outcome_copy[row];
       end
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (read_valid) begin
-      for (int column = 0; column < 32; column++) begin
-        row_event[column] <= read_entry[column][0] & (read_entry[column][1] ^ read_previous[column]);
-        row_leak[column] <= read_entry[column][1] & ~read_entry[column][0];
-      end
+  clock_gate u_read_gate (
+    .clock       (clock),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    for (int column = 0; column < 32; column++) begin
+      row_event[column] <= read_entry[column][0] & (read_entry[column][1] ^ read_previous[column]);
+      row_leak[column] <= read_entry[column][1] & ~read_entry[column][0];
     end
   end
 
