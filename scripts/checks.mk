@@ -314,37 +314,61 @@ hold_census_bad_input: $(CHECKS_DEF)
 
 # mutant proofs
 # a surviving mutant that changes no output is proved so by a miter of the RTL and the mutated copy, with every input
-# free from a zero start. mutant_history_address latches the history address at payload index 01 instead of 11.
+# free from a zero start. mutant_history_address latches the history address at payload index 01 instead of 11, and
+# mutant_map_read loads the map read data in every cycle instead of only while map_pending is high, and is proved at
+# the ports of map_lookup. both copies are clock gated, and their gates are modelled as latches.
 PROOF_DIR = $(CHECKS_DIR)/proofs
+HISTORY_PROOF_SOURCES = tb/proofs/icg_model.sv rtl/clock_gate.sv rtl/sync_bits.sv rtl/event_packer.sv \
+    $(PROOF_DIR)/event_packer_mutant.sv tb/proofs/mutant_history_address.sv
+MAP_PROOF_SOURCES = tb/proofs/icg_model.sv rtl/clock_gate.sv rtl/map_sram.sv sim/fakeram7_64x28.sv rtl/map_lookup.sv \
+    $(PROOF_DIR)/map_lookup_mutant.sv tb/proofs/mutant_map_read.sv
 
 .PHONY: check_mutant_proofs check_mutant_proofs_bad_input
-check_mutant_proofs: $(PROOF_DIR)/mutant_history_address.txt
+check_mutant_proofs: $(PROOF_DIR)/mutant_history_address.txt $(PROOF_DIR)/mutant_map_read.txt
 check_bad_inputs: check_mutant_proofs_bad_input
 
+# each copy is written aside first, since an unchanged copy left behind would make the next proof pass
 $(PROOF_DIR)/event_packer_mutant.sv: rtl/event_packer.sv
 	@mkdir -p $(@D)
 	awk '/payload_index\[1:0\] == 2.b11\)\) begin/ { changed += sub(/2.b11/, "2'"'"'b01") } \
-	    { sub(/^module event_packer/, "module event_packer_mutant"); print } END { exit changed != 1 }' $< > $@
+	    { sub(/^module event_packer/, "module event_packer_mutant"); print } END { exit changed != 1 }' $< > $@.run
+	mv $@.run $@
 
-# $(call mutant_proof,NAME,DEFINES)
+# the enable of the map_rdata clock gate tied high
+$(PROOF_DIR)/map_lookup_mutant.sv: rtl/map_lookup.sv
+	@mkdir -p $(@D)
+	awk '/^ +clock_gate u_map_read_gate \($$/ { gate = 1 } \
+	    gate && /^ +\.enable +\(map_pending\),$$/ { changed += sub(/map_pending/, "1'"'"'b1") } \
+	    gate && /^ +\);$$/ { gate = 0 } \
+	    { sub(/^module map_lookup/, "module map_lookup_mutant"); print } END { exit changed != 1 }' $< > $@.run
+	mv $@.run $@
+
+# $(call mutant_proof,NAME,DEFINES,TOP,SOURCES)
+# the clock gates hold a latch, so every clock edge and latch is modelled and the clock is a free input
 define mutant_proof
 @mkdir -p $(PROOF_DIR)
-printf '%s\n' '[options]' 'mode prove' '[engines]' 'abc pdr' '[script]' \
-    'read_slang -D FORMAL $(2) sync_bits.sv event_packer.sv event_packer_mutant.sv mutant_history_address.sv --top mutant_history_address' \
-    'prep -top mutant_history_address' 'memory_map' 'opt_clean' 'async2sync' 'setundef -zero -init' '[files]' \
-    $(abspath rtl/sync_bits.sv rtl/event_packer.sv $(PROOF_DIR)/event_packer_mutant.sv tb/proofs/mutant_history_address.sv) \
+printf '%s\n' '[options]' 'mode prove' 'multiclock on' '[engines]' 'abc pdr' '[script]' \
+    'read_slang -D FORMAL $(2) $(notdir $(4)) --top $(3)' \
+    'prep -top $(3)' 'memory_map' 'opt_clean' 'async2sync' 'setundef -zero -init' '[files]' $(abspath $(4)) \
     > $(PROOF_DIR)/$(1).sby
 cd $(PROOF_DIR) && timeout 600 sby -f $(1).sby > $(1).log 2>&1; true
 endef
 
-$(PROOF_DIR)/mutant_history_address.txt: $(PROOF_DIR)/event_packer_mutant.sv rtl/sync_bits.sv \
-    tb/proofs/mutant_history_address.sv
-	$(call mutant_proof,mutant_history_address,)
+$(PROOF_DIR)/mutant_history_address.txt: $(HISTORY_PROOF_SOURCES)
+	$(call mutant_proof,mutant_history_address,,mutant_history_address,$(HISTORY_PROOF_SOURCES))
 	grep -q 'DONE (PASS' $(PROOF_DIR)/mutant_history_address.log || { tail -n 20 $(PROOF_DIR)/mutant_history_address.log; exit 1; }
 	grep 'DONE (PASS' $(PROOF_DIR)/mutant_history_address.log > $@
 
-# without the hist_write condition the two differ, and the proof must fail with a trace
-check_mutant_proofs_bad_input: $(PROOF_DIR)/event_packer_mutant.sv rtl/sync_bits.sv tb/proofs/mutant_history_address.sv
-	$(call mutant_proof,mutant_history_address_unguarded,-D UNGUARDED)
+$(PROOF_DIR)/mutant_map_read.txt: $(MAP_PROOF_SOURCES)
+	$(call mutant_proof,mutant_map_read,,mutant_map_read,$(MAP_PROOF_SOURCES))
+	grep -q 'DONE (PASS' $(PROOF_DIR)/mutant_map_read.log || { tail -n 20 $(PROOF_DIR)/mutant_map_read.log; exit 1; }
+	grep 'DONE (PASS' $(PROOF_DIR)/mutant_map_read.log > $@
+
+# without the hist_write condition, or the map_done condition, the two differ, and each proof must fail with a trace
+check_mutant_proofs_bad_input: $(HISTORY_PROOF_SOURCES) $(MAP_PROOF_SOURCES)
+	$(call mutant_proof,mutant_history_address_unguarded,-D UNGUARDED,mutant_history_address,$(HISTORY_PROOF_SOURCES))
 	grep 'DONE (FAIL' $(PROOF_DIR)/mutant_history_address_unguarded.log
 	grep -q 'counterexample trace' $(PROOF_DIR)/mutant_history_address_unguarded.log
+	$(call mutant_proof,mutant_map_read_unguarded,-D UNGUARDED,mutant_map_read,$(MAP_PROOF_SOURCES))
+	grep 'DONE (FAIL' $(PROOF_DIR)/mutant_map_read_unguarded.log
+	grep -q 'counterexample trace' $(PROOF_DIR)/mutant_map_read_unguarded.log
