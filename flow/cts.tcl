@@ -177,9 +177,30 @@ set main_net [add_buffer $clock_root_buffer clock_main $root_x $root_y $root_net
 move_loads $core_sinks $main_net
 lappend tree_nets [$main_net getName]
 
+# halves of a group of sinks, split across the longer side of their box until each holds at most size sinks
+proc split_sinks {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set order [lsort -integer -indices [expr {$width >= $height ? $xs : $ys}]]
+  set half [expr {[llength $iterms] / 2}]
+  set first [lmap index [lrange $order 0 [expr {$half - 1}]] {lindex $iterms $index}]
+  set second [lmap index [lrange $order $half end] {lindex $iterms $index}]
+  return [concat [split_sinks $first $size] [split_sinks $second $size]]
+}
+
 # clock gates
-# each gate's net gets its own tree first and the register tree is built after it, since the tree builder then
-# balances a gate by the time behind it. a gate is sized for the registers behind it beforehand.
+# the tree builder leaves a gate's net as it stands and balances the gate by the time behind it, so each gate
+# drives its registers itself, sized and copied for them beforehand.
 proc is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
@@ -204,11 +225,70 @@ proc registers_behind {net} {
   }
   return $registers
 }
-set gate_nets {}
+# a gate whose registers spread over a row of the array would need a tree of its own, which the whole register
+# tree then waits for. such a gate is copied, each copy placed amid a cluster of its registers no wider than
+# gate_cluster_span um (half perimeter), and the copies share the enable and the test enable.
+proc span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+    [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+proc split_gate {gate size} {
+  global db block dbu gate_cluster_span
+  set net [output_net $gate]
+  set loads [inputs_on $net]
+  set clusters {}
+  set pending [split_sinks $loads $size]
+  while {$pending ne {}} {
+    set cluster [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength $cluster] > 1 && [span $cluster] > $gate_cluster_span} {
+      lappend pending {*}[split_sinks $cluster [expr {([llength $cluster] + 1) / 2}]]
+    } else {
+      lappend clusters $cluster
+    }
+  }
+  set copies [list $gate]
+  set index 0
+  foreach cluster $clusters {
+    lassign [centroid $cluster] x y
+    if {$index == 0} {
+      set inst $gate
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$index]
+      # the scan_en tree is dont_touch, so its net is freed while the copy joins it
+      foreach pin {CLK ENA SE} {
+        set input [[$gate findITerm $pin] getNet]
+        set held [$input isDoNotTouch]
+        $input setDoNotTouch 0
+        [$inst findITerm $pin] connect $input
+        $input setDoNotTouch $held
+      }
+      set output [odb::dbNet_create $block [$net getName]_copy_$index]
+      [$inst findITerm GCLK] connect $output
+      move_loads $cluster $output
+      lappend copies $inst
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  return $copies
+}
+
 foreach iterm $core_sinks {
-  if {[is_gate [$iterm getInst]]} {
-    [$iterm getInst] swapMaster [$db findMaster $core_gate_cell]
-    lappend gate_nets [[output_net [$iterm getInst]] getName]
+  set gate [$iterm getInst]
+  if {[is_gate $gate]} {
+    $gate swapMaster [$db findMaster $core_gate_cell]
+    split_gate $gate $gate_cluster_size
   }
 }
 
@@ -231,26 +311,6 @@ foreach iterm $hung {
   }
 }
 
-# halves of a group of sinks, split across the longer side of their box until each holds at most size sinks
-proc split_sinks {iterms size} {
-  if {[llength $iterms] <= $size} {
-    return [list $iterms]
-  }
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [$box xCenter]
-    lappend ys [$box yCenter]
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set order [lsort -integer -indices [expr {$width >= $height ? $xs : $ys}]]
-  set half [expr {[llength $iterms] / 2}]
-  set first [lmap index [lrange $order 0 [expr {$half - 1}]] {lindex $iterms $index}]
-  set second [lmap index [lrange $order $half end] {lindex $iterms $index}]
-  return [concat [split_sinks $first $size] [split_sinks $second $size]]
-}
 
 # lane clocks
 # the capture flops hang on one buffer after the clock mux. the rest of the lane hangs on a trunk buffer beside
@@ -288,11 +348,20 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set trunk_net [add_buffer $lane_trunk_buffer clock_rx${lane}_tree $x $y $lane_net]
   lassign [centroid $rest] x y
   set hub_net [add_buffer $lane_hub_buffer clock_rx${lane}_hub $x $y $trunk_net]
-  # a gate of the lane takes a leaf's place, so its words arrive with the rest
+  # the lane's gates, copied as the core gates are, hang on a hub of their own amid them and take the place of
+  # leaves, so that their words arrive with the rest wherever placement has drawn them
+  set copies {}
   foreach iterm $gates {
     [$iterm getInst] swapMaster [$db findMaster $lane_gate_cell]
+    foreach copy [split_gate [$iterm getInst] $gate_cluster_size] {
+      [$copy findITerm CLK] disconnect
+      lappend copies [$copy findITerm CLK]
+    }
   }
-  move_loads $gates $hub_net
+  if {$copies ne {}} {
+    lassign [centroid $copies] x y
+    move_loads $copies [add_buffer $lane_hub_buffer clock_rx${lane}_gates $x $y $trunk_net]
+  }
   set leaf 0
   foreach cluster [split_sinks $rest $lane_cluster_size] {
     lassign [centroid $cluster] x y
@@ -307,10 +376,6 @@ lappend tree_nets [[output_net $mux] getName]
 
 # the clock nets get no non-default rule, since the DEF would carry the wires of such nets without their vias
 detailed_placement
-if {$gate_nets ne {}} {
-  clock_tree_synthesis -clk_nets $gate_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size -apply_ndr none
-}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size -apply_ndr none
 estimate_parasitics -placement
@@ -435,6 +500,32 @@ foreach iterm $hung {
   hang $iterm $target $clock_hang_buffer clock_test_[string map {\\ {} [ _ ] _ . _} [$mux getName]]
 }
 
+detailed_placement
+estimate_parasitics -placement
+
+# capture delay
+# the gated FIFO words set most of a lane's mean arrival, and where placement draws them toward the read side
+# they arrive later than the lane's other registers. the capture flops must stay near that mean, so each lane's
+# capture buffer gets more delay cells ahead of it while its flops arrive more than capture_gap before the mean.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set mux [[lindex [inputs_on [output_net [$block findInst port_buffer_rx${lane}_fclk]]] 0] getInst]
+  set capture_buffer [$block findInst clock_rx${lane}_capture]
+  set capture [inputs_on [output_net $capture_buffer]]
+  set lane_mean [mean [lmap iterm [registers_behind [output_net $mux]] {arrival $iterm}]]
+  set stage [llength $capture_delay_cells]
+  while {$stage < [llength $capture_delay_cells] + $capture_extra_stages &&
+         $lane_mean - [mean [lmap iterm $capture {arrival $iterm}]] > $capture_gap} {
+    set input [[$capture_buffer findITerm A] getNet]
+    lassign [centroid [list [$capture_buffer findITerm A]]] x y
+    set delayed [add_buffer [lindex $capture_delay_cells end] clock_rx${lane}_capture_delay_$stage $x $y $input]
+    move_loads [list [$capture_buffer findITerm A]] $delayed
+    estimate_parasitics -placement
+    set lane_mean [mean [lmap iterm [registers_behind [output_net $mux]] {arrival $iterm}]]
+    incr stage
+  }
+  puts [format "rx%d capture after %d delay cells, %.1f ps before the lane's mean" $lane $stage \
+    [expr {$lane_mean - [mean [lmap iterm $capture {arrival $iterm}]]}]]
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -30,9 +30,16 @@ estimate_parasitics -placement
 set_shift_hold_references
 
 # the scan_en port drives the first level of its buffer tree across the whole core, and repair leaves the
-# nets of ports under case analysis alone unless told
+# nets of ports under case analysis alone unless told. it rebuilt that net with inverter pairs once the clock
+# gates' test enables had joined the tree, which the scan-select check refuses, so inverters are barred meanwhile
+# and the net is held again after.
 unset_dont_touch [get_nets scan_en]
+set inverters [get_lib_cells */INVx*]
+set_dont_use $inverters
 repair_design -case_ports
+unset_dont_use $inverters
+set_dont_use $dont_use
+set_dont_touch [get_nets scan_en]
 
 # repairs in both modes at both corners
 # the tx data and frame paths are left to the eco stage for hold. on placement estimates they read about 20 ps

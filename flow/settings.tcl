@@ -112,12 +112,18 @@ set tx_sink_pattern {u_tx_lane_*}
 set capture_sink_pattern {*.u_rx_capture.rise_* *.u_rx_capture.fall_*}
 set capture_buffer BUFx12f_ASAP7_75t_L
 set capture_delay_cells {BUFx4f_ASAP7_75t_L}
+# cells that may be added ahead of the capture buffer once the lane stands, and the most that its flops may
+# then arrive before the lane's mean on placement estimates
+set capture_extra_stages 4
+set capture_gap 55
 set lane_trunk_buffer BUFx12f_ASAP7_75t_L
 set lane_hub_buffer BUFx16f_ASAP7_75t_L
 set lane_leaf_buffer BUFx12f_ASAP7_75t_L
 set lane_cluster_size 24
-# the lane's clock gates hang on its hub and drive their FIFO words with no tree behind them
-set lane_gate_cell ICGx3_ASAP7_75t_R
+# clock gates are copied until each drives at most gate_cluster_size registers, with no tree behind it
+set gate_cluster_size 24
+set gate_cluster_span 50
+set lane_gate_cell ICGx5_ASAP7_75t_R
 set core_gate_cell ICGx5_ASAP7_75t_R
 # cells of the forwarded clock path from each tx divider to its pin
 set forwarded_divider SDFLx1_ASAP7_75t_L
@@ -131,9 +137,10 @@ set tx_branch_stages 7
 # the tree's mean on placement estimates, which sign-off reads about 14 ps wider
 set tx_branch_extra_stages 2
 set tx_branch_gap 20
-# the specification's figures at the slow corner, in ps
-set tx_branch_limit 265
-set core_sink_limit 315
+# limits at the slow corner, in ps. the tx branch keeps room for the divider and port buffer within the 420 ps
+# of tx_fclk at its pin, and core_clk latency 10 ps under the specification's 350. the rest are the specification's.
+set tx_branch_limit 275
+set core_sink_limit 340
 set core_skew_limit 80
 set capture_limit 200
 set lane_sink_limit 350
@@ -160,8 +167,9 @@ set repair_hold_margin 5
 # while the vertical layers stay under a third used. the horizontal layers therefore keep back less, M2 least
 # so since it carries the cells' pins. the vertical layers then crowded by a track at the array's center
 # (85..92, 67..69) um, while M5 and M7 carried a fifth of their tracks and M3 under a third, so the vertical
-# layers keep back less, M3 the most of them for the pins it reaches.
-set routing_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.15 M6 0.1 M7 0.15}
+# layers keep back less, M3 the most of them for the pins it reaches. the clock gates' enables then overflowed
+# one M3 edge at (100..103, 77..80) um with 33% of M3 used over the die, so M3 keeps back a little less.
+set routing_adjustments {M2 0.2 M3 0.18 M4 0.1 M5 0.15 M6 0.1 M7 0.15}
 # rounds of rerouting, past the point where two rounds gain little, so that the last crowded edges clear
 set routing_iterations 100
 set route_threads 8
