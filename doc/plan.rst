@@ -1208,8 +1208,10 @@ on the first edge of a reset. The reset lasts at least 100 ns, so the gate is
 open for every later edge and the group still takes its reset value.
 
 The gates stand in the core_clk tree and, for the FIFO words, in each lane's
-rxI_fclk tree below the capture flops' buffer. The registers behind them are
-sinks of their clock with the targets given under Clock trees.
+rxI_fclk tree on a hub of their own. The layout copies a gate until each copy
+drives at most 24 registers within 50 um, and every copy shares the gate's
+enable and test enable. The registers behind them are sinks of their clock
+with the targets given under Clock trees.
 
 Verification
 ------------

@@ -71,7 +71,7 @@ $(LAYOUT_DIR)/5_scan.odb: $(LAYOUT_DIR)/4_pdn.odb $(LAYOUT_DIR)/scan.sha256
 	rm -f $@
 	$(call layout_stage,scan)
 
-place_inputs = flow/place.tcl flow/place_checks.tcl flow/scan_chains.tcl $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
+place_inputs = flow/place.tcl flow/place_checks.tcl flow/scan_chains.tcl flow/clock_cells.tcl $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
     $(LAYOUT_LIMITS)
 
 place_settings = $(foreach part,scan power placement zones,$(call settings_part,$(part)))
@@ -156,7 +156,7 @@ final: $(LAYOUT_GDS) timing $(LAYOUT_ROUTED_IMAGE)
 layout_timing_inputs = flow/corners.tcl flow/shift_mode.tcl flow/corner_report.tcl $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) $(LAYOUT_SHIFT_SDC)
 
 $(LAYOUT_DIR)/cts.sha256: FORCE
-	$(call stamp,flow/cts.tcl $(layout_timing_inputs),$(call settings_part,corners) $(call settings_part,clock))
+	$(call stamp,flow/cts.tcl flow/clock_cells.tcl $(layout_timing_inputs),$(call settings_part,corners) $(call settings_part,clock))
 
 $(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_PLACED_ODB) $(LAYOUT_DIR)/cts.sha256
 	rm -f $@

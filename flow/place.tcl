@@ -20,6 +20,20 @@ set_dont_use $dont_use
 
 global_placement -timing_driven -density $place_density
 
+# clock gates
+# copied by cluster of their registers once these have places, ahead of the scan_en tree, which takes the
+# copies' test enables in
+source [file join [file dirname [info script]] clock_cells.tcl]
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_gate $inst]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  split_gate $gate $gate_cluster_size
+}
+
 source [file join [file dirname [info script]] scan_chains.tcl]
 read_constraints $::env(SCAN_SDC)
 

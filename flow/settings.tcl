@@ -86,6 +86,10 @@ set scan_en_fanout 24
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
+# clock gates are copied once the registers have places, until each drives at most gate_cluster_size of them
+# within gate_cluster_span um (half perimeter), with no tree behind it
+set gate_cluster_size 24
+set gate_cluster_span 50
 set unit_report_slack 150
 set ir_input_activity 0.2
 
@@ -120,9 +124,6 @@ set lane_trunk_buffer BUFx12f_ASAP7_75t_L
 set lane_hub_buffer BUFx16f_ASAP7_75t_L
 set lane_leaf_buffer BUFx12f_ASAP7_75t_L
 set lane_cluster_size 24
-# clock gates are copied until each drives at most gate_cluster_size registers, with no tree behind it
-set gate_cluster_size 24
-set gate_cluster_span 50
 set lane_gate_cell ICGx5_ASAP7_75t_R
 set core_gate_cell ICGx5_ASAP7_75t_R
 # cells of the forwarded clock path from each tx divider to its pin
