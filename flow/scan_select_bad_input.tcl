@@ -27,6 +27,7 @@ if {$gate ne ""} {
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] damaged_tie]
   set tied [odb::dbNet_create $block damaged_test_enable]
   [$tie findITerm L] connect $tied
+  [[$gate findITerm SE] getNet] setDoNotTouch 0
   [$gate findITerm SE] disconnect
   [$gate findITerm SE] connect $tied
   puts "damaged gate [$gate getName]"
