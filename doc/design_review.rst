@@ -309,8 +309,10 @@ through the plan.
        break the scan chains through it.
      - medium
      - The test enable of every gate is scan_en.
-     - the scan shift simulation through every chain, on the first layout
-       with the gates
+     - the scan-select check of ``make timing`` (every gate's test enable is
+       scan_en through buffers; ``make check_scan_select_bad_input`` ties one
+       low and must fail) and
+       ``make check_scan_shift`` (every chain flushed), run ``release-1.1``
    * - R24
      - The exact clear of a slot's feedline counters and error bits is the
        window's leave decision, too deep for a gate. A gate that opened only

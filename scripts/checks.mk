@@ -292,7 +292,7 @@ endef
 $(CHECKS_DIR)/hold_census_func.tsv: scripts/hold_census.tcl $(timing_inputs)
 	$(call hold_census,func,$@)
 
-$(CHECKS_DIR)/hold_census.txt: $(CHECKS_DIR)/hold_census_func.tsv $(SHIFT_SDC)
+$(CHECKS_DIR)/hold_census.txt: $(CHECKS_DIR)/hold_census_func.tsv $(SHIFT_SDC) flow/shift_mode.tcl
 	$(call hold_census,shift,$@)
 	cat $@
 

@@ -34,6 +34,10 @@ if {$mode eq "func"} {
   read_sdc constraints/corona_sag.scan.sdc
 } else {
   read_sdc constraints/corona_sag.shift.sdc
+  # the timer passes no edge through a clock gate whose test enable is held at 1, so scan_en is held at the scan
+  # flops instead, as in the flow, and the gated registers' scan hops are timed
+  source flow/shift_mode.tcl
+  hold_scan_enable_at_flops
 }
 set_propagated_clock [all_clocks]
 
