@@ -36,13 +36,15 @@ include tools/tools.mk
 -include scripts/load_rates.mk
 
 # the last netlist and layout of the flow
+# the equivalence check pairs no copy of a clock gate that placement makes, and ends without an answer on the
+# placed netlist, so it compares the synthesized netlist with the RTL. sign-off's equiv and rtl checks compare
+# the final netlist.
 LAYOUT_PLACED_NETLIST ?= build/layout/$(TOP).placed.v
 LAYOUT_PLACED_DEF ?= build/layout/$(TOP).placed.def
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 ifneq ($(wildcard flow/layout.mk),)
-EQUIV_NETLIST ?= $(LAYOUT_PLACED_NETLIST)
 EARLY_INPUT ?= $(LAYOUT_PLACED_DEF)
 else
-EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 endif
 
