@@ -8,27 +8,27 @@ its south edge. The readout chip's eight inbound lanes, the two lanes
 to the decoder and the decoder's xoff all land on that edge. The register
 port, clocks, resets and test pins are on the north edge.
 
-The block is signed off. Release 1.0 (run ``release-1.0``) rebuilt it from a
-clean checkout to GDS, and its sign-off ended SIGNOFF PASS.
+The block is signed off. Release 1.1 (run ``release-1.1``) rebuilt it from a
+clean checkout of commit b5bd2cb to GDS, and its sign-off ended SIGNOFF PASS.
 
 The function and the rules at the pins are given in the Corona-SAG block plan
 and the Corona-SAG interface specification. Each figure below names the run
 or report that gave it. Run names are those of the run table in Runs, and the
 link report is the output of ``make link_report`` on the layout of run
-``release-1.0``.
+``release-1.1``.
 
 Outline and pins
 ----------------
 
 The die is 201.366 by 125.820 um and the core 199.206 by 123.660 um, inside
-a 1.08 um margin (run ``release-1.0``). The floorplan places the cells and
-SRAMs at 46.1% utilization of the core. Signal wires in the block use M2 to
+a 1.08 um margin (run ``release-1.1``). The floorplan places the cells and
+SRAMs at 45.0% utilization of the core. Signal wires in the block use M2 to
 M7, and the power mesh takes M8 and M9 across the whole outline.
 
 All signal pins are on M5, 0.024 um wide and 0.192 um deep, at the die edge.
 The south edge carries 181 pins and the north edge 118. The east and west
 edges carry none. The positions below are pin centers from the left die edge,
-read from the final DEF of run ``release-1.0``. The floorplan check confirms
+read from the final DEF of run ``release-1.1``. The floorplan check confirms
 the pin layer, the pin sides and the south order on the placed layout.
 
 South edge
@@ -127,7 +127,7 @@ Power
 
 VDD and VSS each have 18 pin stripes on M9, 1.6 um wide, running from
 y = 1.071 um to 124.749 um at a pitch of 10.8 um (final DEF of run
-``release-1.0``). VDD stripes are centered at x = 9.08 um plus multiples of
+``release-1.1``). VDD stripes are centered at x = 9.08 um plus multiples of
 10.8 um up to 192.68 um, and each VSS stripe lies 2.6 um to the west of a VDD
 stripe (6.48 um to 190.08 um). The chip grid must connect to all stripes,
 because the drop in the block was computed with ideal supplies on all 18
@@ -140,20 +140,27 @@ stripes of each net.
      - Value
      - Run
    * - Power on the testbench workload, TT
-     - 64.0 mW
-     - ``release-1.0``, power check
+     - 52.0 mW
+     - ``release-1.1``, power check
    * - Static drop, VDD
-     - 1.590% (11.1 mV), worst at the map SRAM of lane 0
-     - ``release-1.0``, IR check
+     - 1.580% (11.1 mV), worst at the map SRAM of lane 0
+     - ``release-1.1``, IR check
    * - Static drop, VSS
-     - 1.482% (10.4 mV), worst at the map SRAM of lane 6
-     - ``release-1.0``, IR check
+     - 1.472% (10.3 mV), worst at the map SRAM of lane 6
+     - ``release-1.1``, IR check
+
+Release 1.1 gates the clocks of the register groups that are idle most of the
+time (see Clocks), and its workload power is 52.0 mW against 64.0 mW in run
+``release-1.0``. The sequential cells take 3.4 mW instead of 13.4 mW and the
+clock network 4.3 mW instead of 6.2 mW. The SRAMs take 42.4 mW in both runs.
+Their share comes from their Liberty views and the specification's figures
+for the macros, so the power and the drop are estimates.
 
 The drop analysis takes each 256x128 SRAM at 3.0 mW and each 64x28 SRAM at
 0.6 mW, as the specification sets. The specification limits the static drop
 to 3% per rail, and the drop from the bumps of the chip to the stripes of the
 block adds to the drop inside it. The chip grid may therefore drop at most
-1.40% on VDD and 1.52% on VSS at each of the four copies, rounded down. Only
+1.41% on VDD and 1.52% on VSS at each of the four copies, rounded down. Only
 static drop was analysed.
 
 Clocks
@@ -171,17 +178,17 @@ Clocks
      - core_clk, in
      - chip PLL, the 4.5 GS/s readout sample clock divided by 4
      - 888.9 ps
-     - 260.1 / 158.7 ps, skew 52.6 / 33.2 ps
+     - 295.4 / 184.4 ps, skew 53.8 / 38.3 ps
    * - rx0_fclk to rx7_fclk
      - rxI_fclk, in
      - forwarded by the readout chip with its lane
      - 1,777.8 ps
-     - at most 196.4 / 113.6 ps
+     - at most 210.9 / 116.2 ps
    * - tx0_fclk, tx1_fclk
      - txJ_fclk, out
      - core_clk divided by 2 in the block
      - 1,777.8 ps
-     - at most 346.0 / 188.2 ps, from core_clk at its port to the txJ_fclk
+     - at most 383.8 / 209.3 ps, from core_clk at its port to the txJ_fclk
        pin
    * - reg_clk
      - reg_clk, in
@@ -194,6 +201,17 @@ they are the latest arrival at a register clock pin, counted from the edge at
 the clock port. The rx clocks share the reference of core_clk but have
 unknown, drifting phase. They are asynchronous to core_clk and to each other,
 as is reg_clk. In shift mode all flops are clocked from the core_clk pin.
+
+Register groups that are idle most of the time take their clock through an
+integrated clock gate of the kit. The gates stand in the core_clk tree and,
+for the FIFO words of each lane, in that lane's rxI_fclk tree. The RTL holds
+286 gates, and the layout copies each until a copy drives at most 24 registers
+within 50 um, which gives 908 gates (ICGx5_ASAP7_75t_R). The test enable of
+every gate is scan_en, so every gate is open in shift mode. The gated
+registers are sinks of their clock like any other register and count in its
+insertion and skew above. The timing of every view (the hand-off constraints
+with the SPEF, and the Liberty abstracts) includes them, so the chip needs no
+constraint for the gates.
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -283,7 +301,7 @@ Link timing
 ~~~~~~~~~~~
 
 The link report holds one row for each lane at SS and at FF. Its worst
-figures on the layout of run ``release-1.0`` are below. All lanes and
+figures on the layout of run ``release-1.1`` are below. All lanes and
 core_clk are within budget at both corners.
 
 .. list-table::
@@ -295,39 +313,39 @@ core_clk are within budget at both corners.
      - FF
    * - rx data-minus-clock spread across a lane's capture flops
      - at most 60 ps
-     - 11.0 ps (rx7)
-     - 4.3 ps (rx7)
+     - 13.1 ps (rx3)
+     - 3.7 ps (rx2, rx3)
    * - rx pin window setup slack
      - at least 0
-     - 202.9 ps (rx6)
-     - 191.4 ps (rx6)
+     - 205.9 ps (rx6)
+     - 191.9 ps (rx6)
    * - rx pin window hold slack
      - at least 0
-     - 61.1 ps (rx7)
-     - 125.4 ps (rx7)
+     - 26.0 ps (rx2)
+     - 106.6 ps (rx2, rx3)
    * - rx_fclk insertion
      - at most 350 ps
-     - 196.4 ps (rx5)
-     - 113.6 ps (rx5)
+     - 210.9 ps (rx2)
+     - 116.2 ps (rx2)
    * - tx data and frame valid before a tx_fclk edge
      - at least 330 ps
-     - 415.4 ps (tx0)
-     - 409.6 ps (tx0, tx1)
+     - 425.7 ps (tx0)
+     - 413.7 ps (tx1)
    * - tx data and frame valid after a tx_fclk edge
      - at least 330 ps
-     - 376.0 ps (tx0)
-     - 415.5 ps (tx0)
+     - 369.2 ps (tx1)
+     - 413.6 ps (tx1)
    * - tx_fclk insertion at the pin
      - at most 420 ps
-     - 346.0 ps (tx0)
-     - 188.2 ps (tx0)
+     - 383.8 ps (tx1)
+     - 209.3 ps (tx1)
    * - core_clk insertion and skew
      - at most 350 ps and 80 ps
-     - 260.1 ps and 52.6 ps
-     - 158.7 ps and 33.2 ps
+     - 295.4 ps and 53.8 ps
+     - 184.4 ps and 38.3 ps
 
-The core_clk skew at SS leaves 27.4 ps against its budget, and it is the
-tightest of these figures.
+The rx2 pin window hold slack at SS (26.0 ps) and the core_clk skew at SS,
+26.2 ps under its budget, are the tightest of these figures.
 
 Resets
 ------
@@ -378,7 +396,8 @@ Sixteen chains run from scan_in[i] to scan_out[i]. A chain shifts with
 test_mode and scan_en at 1, which put all flops, lane capture and the reg_clk
 flops included, on the core_clk pin at 10 ns (100 MHz). test_mode is
 set before a test starts and held for its whole length. scan_en reaches the
-scan flops through a buffer tree of its own.
+scan flops and the test enables of the clock gates through a buffer tree of
+its own.
 
 The chains are stitched by clock branch. In shift mode the clock reaches the
 tx branch first, then the core tree, then the capture flops of each lane, and
@@ -400,19 +419,19 @@ latches in all.
      - Clock branches from scan_in to scan_out
      - Falling-edge flops
      - Lockup latches
-   * - 0, 1, 2, 4, 9, 14, 15, 12 (lanes 0 to 7 in this order)
+   * - 0, 1, 2, 3, 5, 9, 11, 13 (lanes 0 to 7 in this order)
      - core tree, lane tree, lane capture, core tree
      - 16 each
      - 2 each
-   * - 13
+   * - 15
      - core tree, tx branch
      - 2
      - 1
-   * - 5
+   * - 6
      - reg_clk tree, core tree
      - none
      - none
-   * - 3, 6, 7, 8, 10, 11
+   * - 4, 7, 8, 10, 12, 14
      - core tree
      - none
      - none
@@ -432,7 +451,7 @@ latches in all.
 
 The branches come from the stitching report of the placement stage, and the
 counts from the scan chain trace and the scan shift simulation of the final
-netlist (``make check_scan_shift``), all of run ``release-1.0``. The
+netlist (``make check_scan_shift``), all of run ``release-1.1``. The
 simulation shifted 817 cycles through all sixteen chains and passed. No
 test patterns were generated, and there is no fault coverage figure.
 
@@ -443,12 +462,11 @@ Views
 final routed database into ``build/layout/views/`` (``LAYOUT_DIR/views`` for
 a layout built elsewhere). The folder is a build product and is never
 committed. The target reruns when the content of the final layout, the
-constraints or the view scripts changes. Run ``release-1.0`` ran ``make
+constraints or the view scripts changes. Run ``release-1.1`` ran ``make
 views`` on its final layout, and the figures of the abstract LEF, the
-constraints and the comparison with flat timing come from it. The insertion
-and reference arrivals and the common-path figures quoted with the comparison
-are those of run ``views-route-final`` (``make views`` on the layout of run
-``route-final``).
+constraints, the abstracts and the comparison with flat timing come from it.
+Only the common-path figures quoted with the comparison are those of run
+``views-route-final`` (``make views`` on the layout of run ``route-final``).
 
 .. list-table::
    :header-rows: 1
@@ -539,40 +557,40 @@ BUFx4_ASAP7_75t_R driving every input as sign-off times the block.
      - Arrival late / early (ps)
    * - func SS
      - reg_clk
-     - ``u_reg_port.hold_data[8]$_DFFE_PP_/CLK``
-     - 162.6 / 137.7
+     - ``u_reg_port.reg_rdata[13]$_SDFFE_PP0P_/CLK``
+     - 128.4 / 107.7
    * - func SS
      - core_clk
-     - ``u_stabilizer_array.slot_entry[1][1][30][0]$_SDFFE_PP0P_/CLK``
-     - 243.5 / 207.1
+     - ``u_stabilizer_array.slot_entry[0][16][22][1]$_SDFFE_PP0P_/CLK``
+     - 280.1 / 235.8
    * - func FF
      - reg_clk
-     - ``u_reg_port.reg_rdata[0]$_SDFFE_PP0P_/CLK``
-     - 91.4 / 78.3
+     - ``u_reg_port.reg_rdata[6]$_SDFFE_PP0P_/CLK``
+     - 69.0 / 58.5
    * - func FF
      - core_clk
-     - ``u_stabilizer_array.slot_entry[1][1][31][1]$_SDFFE_PP0P_/CLK``
-     - 146.0 / 126.1
+     - ``u_stabilizer_array.slot_entry[0][2][7][0]$_SDFFE_PP0P_/CLK``
+     - 166.9 / 142.5
    * - func TT
      - reg_clk
-     - ``u_reg_port.hold_data[12]$_DFFE_PP_/CLK``
-     - 117.2 / 99.7
+     - ``u_reg_port.hold_address[10]$_DFFE_PP_/CLK``
+     - 90.2 / 76.0
    * - func TT
      - core_clk
-     - ``u_stabilizer_array.slot_entry[0][14][9][1]$_SDFFE_PP0P_/CLK``
-     - 180.5 / 154.9
+     - ``u_reg_port.access_pending$_SDFFE_PP0P_/CLK``
+     - 207.3 / 175.9
    * - shift SS
      - core_clk
-     - ``g_lane[0].u_rx_fifo.rec_data[6]$_DFFE_PP_/CLK``
-     - 257.6 / 217.1
+     - ``g_lane[6].u_rx_fifo.u_write_gray_sync.chain[0]$_DFF_P_/CLK``
+     - 295.1 / 247.1
    * - shift FF
      - core_clk
-     - ``g_lane[0].u_map_lookup.tone_map[1][4][9]$_DFF_P_/CLK``
-     - 157.8 / 134.9
+     - ``g_lane[0].u_rx_fifo.read_gray[1]$_SDFFE_PP0P_/CLK``
+     - 178.0 / 152.2
    * - shift TT
      - core_clk
-     - ``g_lane[0].u_rx_fifo.rec_data[6]$_DFFE_PP_/CLK``
-     - 193.7 / 164.5
+     - ``g_lane[3].u_rx_fifo.u_write_reset.chain[3]$_DFF_PN0_/CLK``
+     - 218.5 / 187.6
 
 ``scripts/views_sdc_check.tcl`` reads each written file in a session of its
 own, in which any warning fails the check except the known missing XOR and
@@ -614,12 +632,12 @@ pins and the VDD and VSS supply pins.
      - rising edge of reg_clk to the pin
    * - core_clk, rxI_fclk, reg_clk
      - minimum period, minimum pulse width and clock tree insertion (core_clk
-       177 to 234 ps at SS and 109 to 145 ps at FF, for a step at the pin)
+       209 to 271 ps at SS and 129 to 168 ps at FF, for a step at the pin)
    * - xoff, core_rst_n, rx_rst_n, reg_rst_n
      - setup only, against the clocks of their synchronizers
    * - scan_in, scan_out
      - setup and hold, or clock to output, against the clock of the chain's
-       first or last flop (rx0_fclk for chain 0, core_clk for the others)
+       first or last flop (reg_clk for scan_in[6], core_clk for the others)
    * - test_mode, scan_en, rxI_data[0], reg_wdata[31:28]
      - none. The test controls are held by case analysis and the other pins
        are not read.
@@ -657,7 +675,7 @@ the abstract, and where the abstract is more than 2 ps optimistic. It passed
 at SS, FF and TT. Slack is in ps, and the difference is the abstract less
 flat, so a negative difference is pessimism of the abstract.
 
-.. list-table:: Run ``release-1.0``, SS
+.. list-table:: Run ``release-1.1``, SS
    :header-rows: 1
 
    * - Lane or port
@@ -668,91 +686,91 @@ flat, so a negative difference is pessimism of the abstract.
      - Hold, abstract
      - Difference
    * - rx0
-     - 206.5
-     - 206.5
+     - 224.4
+     - 224.4
      - 0.0
-     - 66.7
-     - 67.1
-     - 0.3
+     - 48.5
+     - 49.2
+     - 0.7
    * - rx1
-     - 204.7
-     - 204.8
+     - 224.0
+     - 224.0
      - 0.0
-     - 67.3
-     - 67.6
-     - 0.4
+     - 48.7
+     - 49.4
+     - 0.7
    * - rx2
-     - 205.2
-     - 205.2
+     - 239.6
+     - 239.6
      - 0.0
-     - 66.9
-     - 67.2
-     - 0.3
+     - 27.5
+     - 28.2
+     - 0.6
    * - rx3
-     - 207.0
-     - 207.0
+     - 239.4
+     - 239.4
      - 0.0
-     - 67.4
-     - 67.7
-     - 0.3
+     - 27.6
+     - 28.2
+     - 0.6
    * - rx4
-     - 206.2
-     - 206.2
+     - 222.7
+     - 222.7
      - 0.0
-     - 65.0
-     - 65.3
-     - 0.3
+     - 47.4
+     - 48.1
+     - 0.6
    * - rx5
-     - 205.9
-     - 205.9
+     - 224.7
+     - 224.8
      - 0.0
-     - 66.7
-     - 67.0
+     - 48.3
+     - 48.7
      - 0.4
    * - rx6
-     - 204.6
-     - 204.6
+     - 207.4
+     - 207.4
      - 0.0
-     - 65.5
-     - 65.9
-     - 0.4
+     - 68.1
+     - 68.5
+     - 0.5
    * - rx7
-     - 208.9
-     - 208.9
+     - 208.3
+     - 208.3
      - 0.0
-     - 62.3
-     - 62.7
-     - 0.3
+     - 67.2
+     - 67.7
+     - 0.4
    * - tx0
-     - 85.4
-     - 62.3
-     - -23.0
-     - 46.0
-     - 23.0
-     - -23.0
+     - 95.6
+     - 68.6
+     - -27.0
+     - 40.6
+     - 13.5
+     - -27.1
    * - tx1
-     - 85.5
-     - 62.4
-     - -23.1
-     - 47.1
-     - 24.1
-     - -23.0
-   * - register port inputs
-     - 9,292.8
-     - 9,292.4
-     - -0.4
-     - 96.3
      - 95.8
+     - 68.8
+     - -27.0
+     - 39.2
+     - 12.1
+     - -27.1
+   * - register port inputs
+     - 9,490.9
+     - 9,490.6
+     - -0.3
+     - 59.5
+     - 58.9
      - -0.6
    * - register port outputs
-     - 9,598.7
-     - 9,598.8
+     - 9,718.6
+     - 9,718.3
+     - -0.3
+     - 133.9
+     - 134.0
      - 0.0
-     - 217.2
-     - 217.1
-     - -0.1
 
-.. list-table:: Run ``release-1.0``, FF
+.. list-table:: Run ``release-1.1``, FF
    :header-rows: 1
 
    * - Lane or port
@@ -763,102 +781,105 @@ flat, so a negative difference is pessimism of the abstract.
      - Hold, abstract
      - Difference
    * - rx0
-     - 192.3
-     - 192.3
+     - 201.2
+     - 201.2
      - 0.0
-     - 127.5
-     - 127.7
-     - 0.2
+     - 119.0
+     - 119.3
+     - 0.3
    * - rx1
-     - 192.1
-     - 192.1
+     - 201.1
+     - 201.1
      - 0.0
-     - 127.8
-     - 128.0
-     - 0.2
+     - 119.2
+     - 119.5
+     - 0.3
    * - rx2
-     - 192.4
-     - 192.4
+     - 210.1
+     - 210.1
      - 0.0
-     - 127.6
-     - 127.8
-     - 0.2
+     - 107.4
+     - 107.7
+     - 0.3
    * - rx3
-     - 192.4
-     - 192.4
+     - 210.1
+     - 210.1
      - 0.0
-     - 128.7
-     - 128.8
-     - 0.2
+     - 107.4
+     - 107.7
+     - 0.3
    * - rx4
-     - 192.6
-     - 192.6
+     - 201.1
+     - 201.1
      - 0.0
-     - 126.6
-     - 126.8
-     - 0.2
+     - 117.7
+     - 117.9
+     - 0.3
    * - rx5
-     - 192.6
-     - 192.6
+     - 201.3
+     - 201.3
      - 0.0
-     - 127.4
-     - 127.6
+     - 118.9
+     - 119.1
      - 0.2
    * - rx6
-     - 192.0
-     - 192.0
+     - 192.5
+     - 192.5
      - 0.0
-     - 126.7
-     - 126.9
+     - 128.9
+     - 129.1
      - 0.2
    * - rx7
-     - 193.2
-     - 193.3
+     - 192.8
+     - 192.8
      - 0.0
-     - 126.1
-     - 126.3
+     - 128.5
+     - 128.7
      - 0.2
    * - tx0
-     - 79.5
-     - 66.0
-     - -13.5
-     - 85.7
-     - 72.0
-     - -13.6
+     - 84.7
+     - 69.0
+     - -15.8
+     - 84.2
+     - 68.4
+     - -15.9
    * - tx1
-     - 79.5
-     - 66.0
-     - -13.5
-     - 86.2
-     - 72.6
-     - -13.6
+     - 83.5
+     - 67.8
+     - -15.7
+     - 83.8
+     - 67.9
+     - -15.8
    * - register port inputs
-     - 9,639.6
-     - 9,639.4
+     - 9,736.9
+     - 9,736.7
      - -0.2
-     - 41.1
-     - 41.0
-     - 0.0
+     - 22.7
+     - 22.5
+     - -0.2
    * - register port outputs
-     - 9,806.6
-     - 9,806.7
-     - 0.1
-     - 100.8
-     - 100.7
+     - 9,859.5
+     - 9,859.4
      - -0.1
+     - 60.4
+     - 60.4
+     - 0.0
 
-The rx lanes and the register port agree within 0.6 ps. The abstract is up
-to 0.4 ps optimistic on rx hold, within the 2 ps that the comparison allows,
-and this run does not trace the residue further. The tx lanes read 23.0 to
-23.1 ps worse from the abstract at SS and 13.5 to 13.6 ps worse at FF. In the
+The rx lanes and the register port agree within 0.7 ps. The abstract is up
+to 0.7 ps optimistic on rx hold, within the 2 ps that the comparison allows,
+and this run does not trace the residue further. The tx lanes read 27.0 to
+27.1 ps worse from the abstract at SS and 15.7 to 15.9 ps worse at FF. In the
 block the tx data flops and the divider that drives txJ_fclk share the tx
 branch of the core_clk tree, and flat timing removes the clock reconvergence
-pessimism of that common branch (22.6 ps at SS and 13.2 ps at FF on the path
-to tx0_data[3] in run ``views-route-final``). The abstract has separate arcs
-for the data and the clock and cannot carry the common branch, so its tx
-figures are pessimistic by that amount. Flat timing, as in the link report,
-is the reference for the tx pins. At TT (in ``comparison.txt``) the tx lanes
-read 17.1 to 17.2 ps worse and the other ports agree within 0.3 ps.
+pessimism of that common branch. The abstract has separate arcs for the data
+and the clock and cannot carry the common branch, so its tx figures are
+pessimistic. Run ``views-route-final`` read that credit as 22.6 ps at SS and
+13.2 ps at FF on the path to tx0_data[3], against differences of 23.0 and
+13.5 ps in release 1.0. The credit in the flat session of run ``release-1.1``
+was not read, so the larger differences of this run are not yet traced to it
+in full. Flat timing, as in the link report, is the reference for the tx
+pins. At TT (in ``comparison.txt``) the tx lanes read 20.0 ps worse and the
+other ports agree within 0.4 ps.
 
 These figures are taken without input driving cells, so they are not the
 block's sign-off figures, which have a BUFx4_ASAP7_75t_R at every input. The
@@ -887,8 +908,8 @@ What the top's constraints must add
   the block, and which the abstract cannot express. With the abstract, the
   arrival at the reference register is added to the input delays and taken
   from the output delays, the late one for ``-max`` and the early one for
-  ``-min``. From a step at the reg_clk pin it is 159.9 / 135.4 ps at SS,
-  91.4 / 78.4 ps at FF and 116.2 / 99.1 ps at TT (late / early), and with a
+  ``-min``. From a step at the reg_clk pin it is 120.6 / 101.6 ps at SS,
+  65.6 / 55.7 ps at FF and 85.3 / 72.2 ps at TT (late / early), and with a
   BUFx4_ASAP7_75t_R at the pin it is as in the table of the hand-off
   constraints above.
 - The top's cell derates on the abstract's cell, as on any cell, and no check
@@ -911,22 +932,23 @@ compared port the flat session followed the worst setup and hold path, and
 none of these paths passes through an SRAM (column ``sram`` of
 ``comparison.txt``). The abstracts of every corner were written with the one
 typical SRAM view and the 10% SRAM derate of the block's constraints, so an
-abstract figure that rests on an SRAM path would be an estimate. The minimum
-period of core_clk in the abstracts is not set by an SRAM path. In the flat
-session the worst setup path through an SRAM has 205.1 ps of slack at SS and
-414.7 ps at FF, against 64.7 ps for the worst core_clk path at SS. The arcs
-of the scan ports, xoff and the resets were not traced for SRAM paths.
+abstract figure that rests on an SRAM path would be an estimate. In run
+``release-1.1`` the path that sets the minimum period of core_clk in the
+abstracts (832.7 ps at SS) and the worst setup slack through an SRAM were not
+read. The worst setup path at SS in sign-off has 57.8 ps of slack and does not
+pass through an SRAM. The arcs of the scan ports, xoff and the resets were not
+traced for SRAM paths.
 
 Checks on damaged inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check_views_bad_input`` requires each check to fail on a damaged copy,
-and it passed. The LEF check failed on a LEF with rx3_fclk moved to M4 and on
-a LEF cut short. The constraints check failed on each of the 128 rx pins
-that are read, in the SS functional file with the rx hold budgets raised
-from 200 to 210 ps. The
-comparison failed on an SS abstract without the setup and hold arcs of lane
-5, for lane 5 alone.
+``make check_views_bad_input`` requires each check to fail on a damaged copy.
+It passed on the views of an earlier layout and was not run on those of run
+``release-1.1``. On the earlier views the LEF check failed on a LEF with
+rx3_fclk moved to M4 and on a LEF cut short. The constraints check failed on
+each of the 128 rx pins that are read, in the SS functional file with the rx
+hold budgets raised from 200 to 210 ps. The comparison failed on an SS
+abstract without the setup and hold arcs of lane 5, for lane 5 alone.
 
 What was not checked in the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -935,7 +957,7 @@ What was not checked in the views
   Pin access was checked geometrically only.
 - The GDS view was not checked again. It is identical to the flow's GDS that
   the sign-off configuration names, which DRC and LVS of run
-  ``release-1.0`` read.
+  ``release-1.1`` read.
 - The netlist with supply pins was written and neither simulated nor
   compared.
 - The SPEF is the project's own OpenROAD extraction of the final DEF, and it
@@ -947,21 +969,17 @@ What was not checked in the views
   timing. Only the lanes and the register port were.
 - The abstracts were compared with the block's own constraints, not inside a
   chip.
-- The comparison with flat timing was made on the layout of run
-  ``route-final``, whose chains were stitched by location. The arcs of the
-  scan ports depend on the chains and can change with the stitching by clock
-  branch.
 
 What was not checked
 --------------------
 
 - The SRAMs are black boxes in DRC and LVS, taken as their LEF pins (run
-  ``release-1.0``).
+  ``release-1.1``).
 - ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins and extracted no devices.
-- The DRC deck ran on 55 of the die's 273 windows, and 52,470 markers in 15
+- The DRC deck ran on 55 of the die's 273 windows, and 56,768 markers in 16
   rules that stock blocks also break were not judged (run
-  ``release-1.0``).
+  ``release-1.1``).
 - The SRAMs have typical timing only. Paths to and from an SRAM are timed at
   SS and FF with that view and 10% derate, and their figures are estimates.
 - Only static IR drop was analysed, and only the R0 orientation.

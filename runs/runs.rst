@@ -196,3 +196,59 @@ unless noted. Records give the cause and fix of each.
      - 0
      - 9,354 (cells)
      - release 1.0
+   * - gating-trial-49
+     - routed, sign-off timing, clocks and power only (scratch RTL with 49
+       gates)
+     - +98.1
+     - 0
+     - +7.3 (shift, FF)
+     - 0
+     - not run
+     - not read
+     - clock gating (58.7 mW)
+   * - gated-1
+     - routed, flow targets FAIL (core_clk 341.3 ps, skew 96.6 ps)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - clock gating
+   * - gated-2
+     - routed, sign-off timing, clocks and power only
+     - +78.7
+     - 0
+     - +5.2 (rx2 pins, SS)
+     - 0
+     - not run
+     - not read
+     - clock gating (53.0 mW)
+   * - gated-3
+     - whole sign-off, FAIL (electrical: clock gate test enable slew; record)
+     - +77.9
+     - 0
+     - +7.8 (shift, FF)
+     - 0
+     - 0
+     - 9,390 (cells)
+     - clock gating (51.8 mW)
+   * - release-1.1-census
+     - whole sign-off PASS; hold census FAIL (scan hop buffers into gated
+       registers unclassified)
+     - +57.8
+     - 0
+     - +6.9 (shift, FF)
+     - 0
+     - 0
+     - 9,532 (cells)
+     - release 1.1
+   * - release-1.1
+     - whole sign-off, PASS, and every own check
+     - +57.8
+     - 0
+     - +6.9 (shift, FF)
+     - 0
+     - 0
+     - 9,532 (cells)
+     - release 1.1

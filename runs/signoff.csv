@@ -4,18 +4,18 @@ corona_sag,bench_lost_records,0
 corona_sag,bench_round_in_cycles,96
 corona_sag,bench_round_out_cycles,51
 corona_sag,bench_stabilizers,768
-corona_sag,cell_area_um2,9353.57
+corona_sag,cell_area_um2,9531.57
 corona_sag,core_area_um2,24633.8
 corona_sag,die_area_um2,25335.9
 corona_sag,excepted_endpoints,22678
 corona_sag,exceptions,21
-corona_sag,hold_slack_ns,0.007818
+corona_sag,hold_slack_ns,0.006875
 corona_sag,max_delays_ns,2.1278
 corona_sag,period_ns,0.8889
-corona_sag,power_mw,64.0377
+corona_sag,power_mw,52.0414
 corona_sag,round_in_excess_cycles,0
 corona_sag,round_out_excess_cycles,3
-corona_sag,setup_slack_ns,0.048049
-corona_sag,synth_cells,53821
-corona_sag,timed_endpoints,43558
-corona_sag,wire_length_um,525342
+corona_sag,setup_slack_ns,0.057752
+corona_sag,synth_cells,51229
+corona_sag,timed_endpoints,45374
+corona_sag,wire_length_um,599847
