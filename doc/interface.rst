@@ -247,7 +247,8 @@ and ignore writes. An address that is not listed reads 0 and ignores writes.
      - STATUS
      - read, write 1 to clear
      - 0
-     - [0] MAP_REFUSED; [1] ROUND_REFUSED; [2] READ_ONLY_WRITE
+     - [0] MAP_REFUSED; [1] ROUND_REFUSED; [2] READ_ONLY_WRITE;
+       [15:8] PARITY_LANE, one bit a lane
    * - 0x010
      - PARITY_DROPS
      - read, write clears
@@ -288,6 +289,16 @@ and ignore writes. An address that is not listed reads 0 and ignores writes.
 The drop counters count all lanes together and stop at 0xFFFF. Records from a
 disabled lane are dropped without being counted.
 
+STATUS.PARITY_LANE tells which lanes deliver records with parity errors. Bit i
+is set at the end of each core cycle in which PARITY_DROPS counts a record of
+lane i, also while PARITY_DROPS stays at 0xFFFF. A record that PARITY_DROPS
+does not count sets nothing, such as a record of a disabled lane, of a lane
+whose FIFO is in reset, or in the cycle of a write to PARITY_DROPS. Like the
+other STATUS bits, a bit is cleared by writing 1 to it and by core_rst_n.
+
+PARITY_LANE came with release 1.2. Release 1.1 reads 0 in STATUS[15:8] and
+ignores writes there. STATUS[31:16] reads 0 in both releases.
+
 Access rules
 ------------
 
@@ -320,15 +331,22 @@ Where requests meet
      - Refused as above.
    * - A lane is disabled while its records are in the lookup pipeline
      - Records that passed the window check before the write complete;
-       later ones are dropped.
+       later ones are dropped. A record with a parity error that passed the
+       check is counted in PARITY_DROPS and sets its PARITY_LANE bit; later
+       ones set nothing.
    * - A HISTORY read while the packer writes the same SRAM
      - The read waits for a cycle without a write. If the packer writes the
        addressed word in the same period, the read returns either the old or
        the new word; the order is free.
    * - A write to a drop counter in the cycle of an increment
-     - The counter clears; the increment is lost.
+     - The counter clears; the increment is lost. A record lost so from
+       PARITY_DROPS sets no PARITY_LANE bit.
    * - A STATUS write 1 to clear in the cycle that sets the same bit
      - The bit stays set.
+   * - A STATUS read in the core cycle in which a PARITY_LANE bit is set
+     - The read returns the bit as it was before that cycle, as a read of
+       PARITY_DROPS in that cycle returns the count without the record. The
+       next read returns the bit set.
    * - A CONTROL write that enables a lane while a slot is open
      - The lane is enabled in that slot if the slot has not yet counted a
        record, and in every slot that opens later.
