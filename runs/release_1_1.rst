@@ -183,11 +183,8 @@ Checks of the gating
   their own rx clock.
 - The equivalence check of a partly gated trial netlist (49 gates) against
   the RTL of release 1.0 ended without an answer, since it found no relation
-  between the registers without a named reset. A module-by-module comparison
-  of the six changed units with release 1.0, gates taken as enables, found
-  them equal, but it ran outside the repository and cannot be repeated from
-  it. No proof against the ungated RTL is claimed; the unchanged testbench
-  stands for it.
+  between the registers without a named reset. No proof against the ungated
+  RTL is claimed; the unchanged testbench stands for it.
 
 - Sign-off's gatesim check ran the testbench on the final netlist, gates
   included, from three random start states and from all ones, and passed.
