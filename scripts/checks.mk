@@ -31,14 +31,19 @@ INSERTION_REPORTS = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock_inser
     check_known check_bad_inputs check_lane_skew_bad_input check_tx_timing_bad_input check_clock_insertion_bad_input \
     check_link_report_bad_input check_slvt_bad_input check_scan_shift_bad_input check_known_bad_input
 
-# every stage to gds, the whole sign-off, then the flow's timing targets, the hand-off views and the project's own
-# checks, all of them run even where one fails. only SIGNOFF PASS and every other target passing let this pass.
-signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS)
-	@mkdir -p $(CHECKS_DIR)
+# release 1.1 and the eco of release 1.2, each to gds, then both sign-off configurations, the flow's timing targets
+# and the project's own checks on both layouts, and the hand-off views of the eco layout, all of them run even where
+# one fails. only SIGNOFF PASS of both and every other target passing let this pass.
+signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_DESIGN)
+	@mkdir -p $(CHECKS_DIR) $(ECO_CHECKS_DIR)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(CHECKS_DIR)/signoff.log; \
 	tail -n 1 $(CHECKS_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(MAKE) -k -j 3 final views checks hold_census || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) \
+	    | tee $(ECO_CHECKS_DIR)/signoff.log; \
+	tail -n 1 $(ECO_CHECKS_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) -k -j 3 timing checks hold_census || status=1; \
+	$(MAKE) -k eco_checks || status=1; \
 	exit $$status
 
 checks: check_lane_skew check_tx_timing check_clock_insertion link_report check_slvt check_floorplan \
