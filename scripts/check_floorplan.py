@@ -151,8 +151,12 @@ def read_def(path):
         connections = []
         layers = set()
         index = 1
+        # connections come before the first option, and the points of a routed wire after it
+        options = False
         while index < len(tokens):
-            if tokens[index] == "(" and index + 3 < len(tokens) and tokens[index + 3] == ")":
+            if tokens[index] == "+":
+                options = True
+            if not options and tokens[index] == "(" and index + 3 < len(tokens) and tokens[index + 3] == ")":
                 connections.append((tokens[index + 1], tokens[index + 2]))
                 index += 4
                 continue
