@@ -19,7 +19,8 @@ ECO_FINAL_DEF = $(ECO_LAYOUT_DIR)/$(TOP).final.def
 ECO_FINAL_NETLIST = $(ECO_LAYOUT_DIR)/$(TOP).final.v
 ECO_GDS = $(ECO_LAYOUT_DIR)/$(TOP).gds
 
-.PHONY: eco_sources eco_synth eco_layout eco_equivalence eco_checks signoff-ci-eco
+.PHONY: eco_sources eco_synth eco_layout eco_equivalence eco_checks signoff-ci-eco check_eco_patch_bad_input
+check_bad_inputs: check_eco_patch_bad_input
 
 # the checks of the eco layout run the release's own rules in a second make with LAYOUT_DIR set to the eco's
 # folder, which must not see the eco's rules for the same files
@@ -57,6 +58,15 @@ $(ECO_LAYOUT_DIR)/patch.txt: $(LAYOUT_FINAL_NETLIST) $(ECO_SYNTH_NETLIST) flow/e
 	    || { cat $(@D)/patch.log; exit 1; }
 	mv $@.run $@
 	cat $(@D)/patch.log
+
+# the patch's own check must fail when the first simulation has a single block of patterns, too few to tell the
+# read data bits apart
+check_eco_patch_bad_input: $(LAYOUT_FINAL_NETLIST) $(ECO_SYNTH_NETLIST) flow/eco_patch.py
+	@mkdir -p $(ECO_DIR)/bad
+	$(PYTHON) flow/eco_patch.py --blocks 1 --routed $(LAYOUT_FINAL_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+	    --liberty $(SLOW_LIBS) --hold scan_en=0 --ignore 'scan_out*' --out $(ECO_DIR)/bad/patch.txt \
+	    > $(ECO_DIR)/bad/patch.log; test $$? -eq 1
+	grep '^FAIL  [0-9]* inputs of the patched routed netlist differ' $(ECO_DIR)/bad/patch.log
 
 # stages on the routed database of release 1.1
 eco_env = $(layout_env) LAYOUT_DIR=$(abspath $(ECO_LAYOUT_DIR)) ECO_START=$(abspath $(LAYOUT_FINAL_ODB)) \

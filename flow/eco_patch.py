@@ -4,7 +4,9 @@
 Both netlists are simulated on the same random values of the ports, register outputs and macro outputs. A
 register, macro input or output port whose input differs between them is changed, and its fan-in cone in the
 patched netlist is copied back from it until a net reaches one of equal value in the routed netlist, which is
-then reused. The patch is written as lines that flow/eco_apply.tcl reads.
+then reused. The patch is written as lines that flow/eco_netlist.tcl reads, after a second simulation on
+patterns of another seed has found the patched routed netlist equal to the patched netlist at every register,
+macro and output.
 """
 
 import argparse
@@ -15,24 +17,32 @@ import random
 import re
 import sys
 
-# the patterns come in blocks of 1,024, each with its own share of ones, so that a condition on many bits, such as
-# one register address, is met in a few dozen patterns of some block
+# the patterns come in blocks of 1,024. in the even blocks every variable has the same share of ones, so that a
+# condition on many bits, such as one register address, is met in some of them. in the odd blocks each variable
+# draws its own share, so that such a condition also meets every mix of the other variables. with the first kind
+# alone, a net of the read data was taken for an equal one that differs where an address and a drop count meet,
+# which sign-off's equiv found, and with the second alone two bits of the read data were taken as unchanged.
 BLOCK = 1024
-DENSITIES = (1 / 2, 1 / 2, 1 / 4, 3 / 4, 1 / 8, 7 / 8, 1 / 32, 31 / 32)
-PATTERNS = BLOCK * len(DENSITIES)
+BLOCKS = 48
+DENSITIES = (1 / 64, 1 / 16, 1 / 4, 1 / 2, 3 / 4, 15 / 16, 63 / 64)
 
 
-def random_value():
+def random_word(density):
+    word = random.getrandbits(BLOCK)
+    if density < 1 / 2:
+        for _ in range(round(-1 - math.log2(density))):
+            word &= random.getrandbits(BLOCK)
+    elif density > 1 / 2:
+        for _ in range(round(-1 - math.log2(1 - density))):
+            word |= random.getrandbits(BLOCK)
+    return word
+
+
+def random_value(blocks):
     value = 0
-    for index, density in enumerate(DENSITIES):
-        word = random.getrandbits(BLOCK)
-        if density < 1 / 2:
-            for _ in range(round(-1 - math.log2(density))):
-                word &= random.getrandbits(BLOCK)
-        elif density > 1 / 2:
-            for _ in range(round(-1 - math.log2(1 - density))):
-                word |= random.getrandbits(BLOCK)
-        value |= word << (index * BLOCK)
+    for index in range(blocks):
+        density = DENSITIES[index % len(DENSITIES)] if index % 2 == 0 else random.choice(DENSITIES)
+        value |= random_word(density) << (index * BLOCK)
     return value
 
 
@@ -233,8 +243,8 @@ def is_clock(cell, pin):
 
 
 class Netlist:
-    def __init__(self, path, cells):
-        self.ports, self.instances = read_netlist(path)
+    def __init__(self, path, cells, contents=None):
+        self.ports, self.instances = contents if contents else read_netlist(path)
         self.cells = cells
         self.driver = {}
         self.loads = {}
@@ -260,13 +270,14 @@ class Netlist:
         return (not cell["sequential"] and not cell["buses"] and cell["outputs"]
                 and all(function is not None for function in cell["outputs"].values()))
 
-    def simulate(self, values, mask):
+    def simulate(self, values, blocks):
         """values holds the free variables by driver key; returns the value of every driven net."""
+        mask = (1 << (blocks * BLOCK)) - 1
         result = {}
         for net, key in self.driver.items():
             instance, pin = key
             if instance == "" or not self.combinational(instance):
-                result[net] = values.setdefault(key, random_value()) if key not in values else values[key]
+                result[net] = values[key] if key in values else values.setdefault(key, random_value(blocks))
         for constant, value in (("1'b0", 0), ("1'b1", mask)):
             result[constant] = value
         order = self.order()
@@ -331,6 +342,7 @@ def main():
     parser.add_argument("--ignore", nargs="*", default=[], help="output ports that the RTL does not drive")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--blocks", type=int, default=BLOCKS, help="blocks of patterns of the first simulation")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     random.seed(arguments.seed)
@@ -341,15 +353,18 @@ def main():
                         if function is not None and not cell["sequential"]}
     routed = Netlist(arguments.routed, cells)
     patched = Netlist(arguments.patched, cells)
-    mask = (1 << PATTERNS) - 1
 
     # free variables shared by name: ports, register and macro outputs
-    values = {}
-    for hold in arguments.hold:
-        port, value = hold.split("=")
-        values[("", port)] = mask if value == "1" else 0
-    routed_values = routed.simulate(values, mask)
-    patched_values = patched.simulate(values, mask)
+    def held_values(blocks):
+        values = {}
+        for hold in arguments.hold:
+            port, value = hold.split("=")
+            values[("", port)] = (1 << (blocks * BLOCK)) - 1 if value == "1" else 0
+        return values
+
+    values = held_values(arguments.blocks)
+    routed_values = routed.simulate(values, arguments.blocks)
+    patched_values = patched.simulate(values, arguments.blocks)
 
     by_value = {}
     for net, value in routed_values.items():
@@ -443,11 +458,44 @@ def main():
             out.write(f"cell {name} {master} {{{source}}} "
                       f"{{{' '.join(f'{pin} {{{net}}}' for pin, net in sorted(connections.items()))}}}\n")
 
+    # the routed netlist with the patch, simulated on patterns of another seed against the patched netlist
+    instances = {name: (master, dict(pins)) for name, (master, pins) in routed.instances.items()}
+    for instance, master, pins, connections in registers:
+        clocks = {pin: pins[pin] for pin in pins if is_clock(cells[master], pin)}
+        instances[instance] = (master, {**connections, **clocks})
+    for name, master, source, connections in new_cells:
+        instances[name] = (master, connections)
+    for instance, pin, net in changed:
+        if instance:
+            instances[instance][1][pin] = realized[net]
+    result = Netlist(arguments.routed, cells, (routed.ports, instances))
+    random.seed(arguments.seed + 1)
+    values = held_values(BLOCKS)
+    result_values = result.simulate(values, BLOCKS)
+    patched_values = patched.simulate(values, BLOCKS)
+    differing = []
+    for instance in sorted(patched.instances):
+        if patched.combinational(instance):
+            continue
+        for pin, net in endpoints(patched, instance).items():
+            if patched_values[net] != result_values[instances[instance][1][pin]]:
+                differing.append(f"{instance} {pin}")
+    for port, kind in sorted(patched.ports.items()):
+        if kind == "output" and not any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.ignore):
+            if patched_values.get(port) != result_values.get(port):
+                differing.append(port)
+
     print(f"changed endpoints: {len(changed)}")
     for instance, pin, net in changed:
         print(f"  {instance or 'port'} {pin}")
     print(f"new registers: {len(new_instances)}")
     print(f"new cells: {len(new_cells)}")
+    if differing:
+        print(f"FAIL  {len(differing)} inputs of the patched routed netlist differ from the patched netlist on "
+              f"patterns of seed {arguments.seed + 1}, first {differing[0]}")
+        return 1
+    print(f"PASS  every register, macro and output input of the patched routed netlist equals the patched "
+          f"netlist's on {BLOCKS * BLOCK} patterns of seed {arguments.seed + 1}")
     return 0
 
 
