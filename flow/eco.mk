@@ -23,7 +23,7 @@ ECO_GDS = $(ECO_LAYOUT_DIR)/$(TOP).gds
 check_bad_inputs: check_eco_patch_bad_input
 
 # the checks of the eco layout run the release's own rules in a second make with LAYOUT_DIR set to the eco's
-# folder, which must not see the eco's rules for the same files
+# folder, which sees neither the eco's rules nor the release's stages for the same files
 ifeq ($(ECO_SUBMAKE),)
 
 eco_sources: $(ECO_DESIGN)
@@ -107,9 +107,8 @@ $(ECO_GDS): $(ECO_FINAL_DEF) flow/gds.py
 	tail -n 3 $(ECO_LAYOUT_DIR)/logs/gds.log
 
 # the same checks and views as for release 1.1, on the eco layout
-eco_make = $(MAKE) --no-print-directory ECO_SUBMAKE=1 -o $(ECO_FINAL_ODB) -o $(ECO_FINAL_DEF) -o $(ECO_FINAL_NETLIST) \
-    -o $(ECO_GDS) LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_DEF=$(ECO_FINAL_DEF) \
-    CHECKS_NETLIST=$(ECO_FINAL_NETLIST) CHECKS_GDS=$(ECO_GDS) RTL_FILES="$(ECO_RTL_FILES)"
+eco_make = $(MAKE) --no-print-directory ECO_SUBMAKE=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+    CHECKS_DEF=$(ECO_FINAL_DEF) CHECKS_NETLIST=$(ECO_FINAL_NETLIST) CHECKS_GDS=$(ECO_GDS) RTL_FILES="$(ECO_RTL_FILES)"
 
 # the floorplan and scan targets are held against the floorplan of release 1.1, which the eco keeps
 eco_checks: $(ECO_GDS) $(ECO_RTL_FILES) $(LAYOUT_FLOORPLAN_DEF)
@@ -121,7 +120,7 @@ eco_checks: $(ECO_GDS) $(ECO_RTL_FILES) $(LAYOUT_FLOORPLAN_DEF)
 
 # equivalence of the eco netlist with the patched rtl
 eco_equivalence: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
-	$(MAKE) --no-print-directory ECO_SUBMAKE=1 -o $(ECO_FINAL_NETLIST) -o $(ECO_SYNTH_NETLIST) equivalence \
+	$(MAKE) --no-print-directory ECO_SUBMAKE=1 equivalence \
 	    EQUIV_DIR=$(shell realpath -m $(ECO_DIR)/equivalence) EQUIV_NETLIST=$(ECO_FINAL_NETLIST) \
 	    SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 

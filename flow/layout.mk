@@ -35,6 +35,9 @@ $(layout_env) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
     || { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
 endef
 
+# the stages that build a layout, which the checks of the ECO layout run without (ECO_SUBMAKE), so that they
+# take the ECO files as they stand
+ifeq ($(ECO_SUBMAKE),)
 # stages
 $(LAYOUT_DIR)/floorplan.sha256: FORCE $(LAYOUT_NETLIST)
 	$(call stamp,flow/floorplan.tcl flow/libraries.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC),$(shell $(PNR) -version) $(call settings_part,floorplan))
@@ -83,6 +86,8 @@ $(LAYOUT_PLACED_ODB) $(LAYOUT_PLACED_DEF) $(LAYOUT_PLACED_NETLIST) &: $(LAYOUT_D
 	rm -f $(LAYOUT_PLACED_ODB) $(LAYOUT_PLACED_DEF) $(LAYOUT_PLACED_NETLIST)
 	$(call layout_stage,place)
 	cat $(LAYOUT_DIR)/reports/place_wns.txt $(LAYOUT_DIR)/reports/place_tns.txt $(LAYOUT_DIR)/reports/place_hold.txt
+
+endif
 
 # share of SLVT cells after the repairs, which change the Vt of cells
 $(LAYOUT_DIR)/reports/slvt.txt: $(LAYOUT_PLACED_NETLIST) scripts/slvt_share.tcl
@@ -155,6 +160,7 @@ final: $(LAYOUT_GDS) timing $(LAYOUT_ROUTED_IMAGE)
 
 layout_timing_inputs = flow/corners.tcl flow/shift_mode.tcl flow/corner_report.tcl $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) $(LAYOUT_SHIFT_SDC)
 
+ifeq ($(ECO_SUBMAKE),)
 $(LAYOUT_DIR)/cts.sha256: FORCE
 	$(call stamp,flow/cts.tcl flow/clock_cells.tcl $(layout_timing_inputs),$(call settings_part,corners) $(call settings_part,clock))
 
@@ -194,6 +200,8 @@ $(LAYOUT_FINAL_ODB) $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_NETLIST) &: $(LAYOUT_DIR)
 	rm -f $(LAYOUT_FINAL_ODB) $(LAYOUT_FINAL_DEF) $(LAYOUT_FINAL_NETLIST)
 	$(call layout_stage,eco)
 
+endif
+
 # gds, merged by KLayout from the DEF and the cells' layouts; the srams have no layout in the platform
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_CELLS = $(foreach flavor,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
@@ -201,6 +209,7 @@ GDS_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach flavor,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
     $(ASAP7_DIR)/lef/fakeram7_64x28.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef
 
+ifeq ($(ECO_SUBMAKE),)
 $(LAYOUT_GDS): $(LAYOUT_FINAL_DEF) flow/gds.py
 	@mkdir -p $(LAYOUT_DIR)/logs
 	rm -f $@
@@ -209,6 +218,7 @@ $(LAYOUT_GDS): $(LAYOUT_FINAL_DEF) flow/gds.py
 	    -rd empty='fakeram.*' \
 	    > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 	tail -n 3 $(LAYOUT_DIR)/logs/gds.log
+endif
 
 # timing of the routed layout, one session for each mode and corner, then the specification's clock and lane
 # figures, which fail the target when one is missed
