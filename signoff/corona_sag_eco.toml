@@ -1,0 +1,243 @@
+include = "signoff/corona_sag.limits.toml"
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/corona_sag.v"
+def = "build/eco/layout/corona_sag.final.def"
+gds = "build/eco/layout/corona_sag.gds"
+
+# the eco starts from the routed layout of release 1.1 and keeps its outline, pins, placement, clock tree and the
+# supply mesh and pins on M8 and M9
+[frozen]
+start = "build/layout/corona_sag.final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9"]
+except = [
+    "u_reg_block.parity_lane*",
+    "u_reg_block._0934_",
+    "u_reg_block._0937_",
+    "u_reg_block._0940_",
+    "u_reg_block._0943_",
+    "u_reg_block._1091_",
+    "u_reg_block._1094_",
+    "u_reg_block._1188_",
+    "u_reg_block._1189_",
+    "u_reg_block._1192_",
+    "u_reg_block._1193_",
+    "u_reg_block._1194_",
+    "u_reg_block._1195_",
+    "u_reg_block._1196_",
+    "u_reg_block._1198_",
+    "u_reg_block._1200_",
+    "u_reg_block._1202_",
+    "u_reg_block._1204_",
+    "u_reg_block._1206_",
+    "u_reg_block._1208_",
+    "u_reg_block._1209_",
+    "u_reg_block._1211_",
+    "u_reg_block._1212_",
+    "u_reg_block._1215_",
+    "u_reg_block._1222_",
+    "u_reg_block._1370_",
+    "u_reg_block._1373_",
+    "u_reg_block._1375_",
+    "u_reg_block._1376_",
+    "u_reg_block._1524_",
+    "u_reg_block._1557_",
+    "u_reg_block._1558_",
+    "u_reg_block._1559_",
+    "u_reg_block._1560_",
+    "u_reg_block._1564_",
+    "u_reg_block._1565_",
+    "u_reg_block._1566_",
+    "u_reg_block._1567_",
+    "u_reg_block._1568_",
+    "u_reg_block._1569_",
+    "u_reg_block._1571_",
+    "u_reg_block._1572_",
+    "u_reg_block._1573_",
+    "u_reg_block._1574_",
+    "u_reg_block._1580_",
+    "u_reg_block._1581_",
+    "u_reg_block._1586_",
+    "u_reg_block._1587_",
+    "u_reg_block._1592_",
+]
+reason = "The eight PARITY_LANE flops (u_reg_block.parity_lane*) are new sinks of the core_clk tree, each on the leaf of the scan flop that it precedes in its chain. The other names are the gates of the old STATUS read data cones of access_rdata bits 8 to 15, which the eco removes because nothing reads them once the patched cones drive those bits."
+
+# the scan constraints name the SI pins, which the netlist has only from the scan swap of the layout on
+[[mode]]
+name = "func"
+sdc = ["constraints/corona_sag.func.sdc", "constraints/corona_sag.scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corona_sag.shift.sdc"]
+
+# every input is driven by a BUFx4, every output carries the tx pins' 8.2 fF
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.2
+
+# scan ports are idle in func but timed against core_clk at half the period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+# in shift every data port is timed against core_clk at a quarter of the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# the layout swaps the flops for scan flops and stitches them into chains from scan_in to scan_out
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout after synthesis, and the RTL ties scan_out low"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# structure that is there by design
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1), open while the clock is low, where a scan chain enters a later clock branch or meets its falling-edge flops"
+
+[[allow]]
+what = "unread_input"
+names = ["rx*_data[0]"]
+reason = "bit 0 of a record is the spare bit, which the specification ignores, so synthesis removed its capture flops"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register or map word is wider than 28 bits, so write data bits 31 to 28 are ignored"
+
+# workload run of the testbench for the activity
+[power]
+workload = "test=workload"
+
+# asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["xoff"]
+to = ["u_event_packer.u_xoff_sync.chain"]
+reason = "xoff comes from the decoder with no clock and is taken by two core_clk flops"
+
+# resets in functional mode
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.chain", "g_lane[*].u_rx_fifo.u_write_reset.chain"]
+reason = "core_rst_n is asserted at any time and released through the core_clk synchronizer and each lane's write side synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n"]
+to = ["g_lane[*].u_rx_fifo.u_write_reset.chain"]
+reason = "rx_rst_n is asserted at any time and released through each lane's write side synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["reg_rst_n"]
+to = ["u_reg_port.u_reg_reset.chain"]
+reason = "reg_rst_n is asserted at any time and released through the reg_clk synchronizer"
+
+# the read side takes rx_rst_n as a level through a plain two-flop synchronizer, so both of its edges are
+# synchronous to core_clk
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rx_rst_n"]
+to = ["g_lane[*].u_rx_fifo.u_rx_reset_sync.chain"]
+reason = "rx_rst_n seen by the read side of each lane FIFO through two core_clk flops"
+
+# lane fifos
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_rx_fifo.write_gray", "g_lane[*].u_rx_fifo.read_gray"]
+to = ["g_lane[*].u_rx_fifo.u_write_gray_sync.chain", "g_lane[*].u_rx_fifo.u_read_gray_sync.chain"]
+reason = "4-bit Gray pointers, one bit changes per step, each through two flops of the reading clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_rx_fifo.u_write_reset.chain", "g_lane[*].u_rx_fifo.read_ready"]
+to = ["g_lane[*].u_rx_fifo.u_write_ready_sync.chain", "g_lane[*].u_rx_fifo.u_read_ready_sync.chain"]
+reason = "each side's ready flag is a level that the other side takes through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_rx_fifo.entries"]
+to = ["g_lane[*].u_rx_fifo.rec_data", "g_lane[*].u_rx_fifo.rec_valid", "g_lane[*].u_rx_fifo.fall_beat"]
+reason = "a FIFO word is read only after the synchronized write pointer shows it written, and is not rewritten until the synchronized read pointer has passed it"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.acknowledge"]
+to = ["u_reg_port.u_request_sync.chain", "u_reg_port.u_acknowledge_sync.chain"]
+reason = "four-phase request and acknowledge levels, each through two flops of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_address", "u_reg_port.hold_data"]
+to = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+reason = "the access is held by the handshake from before the request rises until the acknowledge is seen, and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_hold"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data is held from before the acknowledge rises until the next access, and taken on the synchronized acknowledge"
+
+# test controls
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is set before a test starts and held for its whole length, and is 0 in functional operation"
+
+# shift mode
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "rx_rst_n", "reg_rst_n"]
+reason = "in shift mode the synchronizer flops are scan chain members, whose first stages take SI from the previous flop of the chain, and the resets are held inactive while a chain shifts"
+
+# workload power at TT, 10% below the 64.0 mW of the last ungated build
+[[goal]]
+figure = "power_mw"
+max = 57.6
+
+# targets of the eco: nothing of release 1.1 moves, at most 300 cells come and 150 go, and at most 2% of the
+# 59,351 signal nets of release 1.1's routed layout are routed again
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1187
