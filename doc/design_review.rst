@@ -14,7 +14,9 @@ handled the same way. A third pass, over the rules added for resets in
 operation (the close by lane order and the skip of an empty round), found
 the cases R6 to R16. The clock gates of release 1.1 add the cases R17 to R24,
 found by working the resets and the load condition of each gated group
-through the plan.
+through the plan. The PARITY_LANE flags of release 1.2 add R25 to R31, found
+by working each way in which a parity drop, a STATUS access and a reset can
+meet through the plan and the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -324,3 +326,58 @@ through the plan.
        a far tag is held or the other slot has counted a record. Every
        departure, skip, jump and ROUND write implies one of them.
      - ``missing`` (skips and jumps), ``tagwrap``, ``midreset``
+   * - R25
+     - A parity drop of lane i and a STATUS write with bit 8+i set fall in
+       one core cycle. A flag built as set-then-clear would lose the drop,
+       and software would never learn of it.
+     - medium
+     - Set wins, as for the other STATUS bits: the flag is
+       (flag and not clear) or set.
+     - ``errors`` (flag phase: drop and clear swept across each other)
+   * - R26
+     - A STATUS read is performed in the core cycle in which a flag sets.
+       Without a stated outcome a testbench cannot tell a lost flag from a
+       late one.
+     - low
+     - The read returns the value before that cycle, as a read of
+       PARITY_DROPS returns the count without the record; the next read
+       returns the flag. Stated in the interface specification.
+     - ``errors`` (flag phase: read swept across the set cycle)
+   * - R27
+     - A write to PARITY_DROPS falls in the cycle of a parity drop. The
+       counter clears and loses the record, so a flag set by the raw drop
+       pulse would show a lane that the counter never counted.
+     - low
+     - The flag takes the drop pulse only in cycles without a PARITY_DROPS
+       write, so every flag set is a counted record.
+     - ``errors`` (flag phase: counter clear swept across a drop)
+   * - R28
+     - PARITY_DROPS stands at 0xFFFF. A flag taken from the counter's change
+       would stop setting once the counter saturates.
+     - medium
+     - The flag takes the drop pulse of its lane, not the counter's change,
+       so it still sets at 0xFFFF.
+     - ``errors`` (flag phase: saturated counter)
+   * - R29
+     - A lane is disabled while a record with a parity error is in the
+       lookup pipeline. The record passed the window check while enabled.
+     - low
+     - Such a record is counted and sets its flag; records checked after the
+       disable set nothing. Stated in the interface specification.
+     - ``errors`` (flag phase: disable with a bad record in flight)
+   * - R30
+     - core_rst_n is asserted in mid-traffic while drop pulses are in flight
+       between the lookups and the register block. A pulse that survived the
+       reset would set a flag on a cleared register.
+     - medium
+     - The drop pulses and the flags share core_reset_n, and a pulse after
+       release comes only from a record checked after release.
+     - ``errors`` (flag phase: core_rst_n in mid-traffic, access in the
+       first cycle after release), ``midreset``
+   * - R31
+     - Release 1.1 software writes 0xFFFFFFFF to STATUS to clear every bit.
+       On release 1.2 that also clears the flags.
+     - low
+     - Intended: writing 1 clears a flag. Release 1.1 reads 0 in STATUS[15:8]
+       and ignores writes there, as the interface specification states.
+     - ``access`` (STATUS written with all ones)

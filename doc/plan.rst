@@ -1194,7 +1194,9 @@ These stay ungated:
   and the registers that load in most cycles (the FIFO read register and the
   lookup pipeline);
 - close_mask, whose load follows the close by count, a 64-feedline reduction
-  too deep for an enable.
+  too deep for an enable;
+- STATUS, eleven flags that load on a drop pulse or an access decided in the
+  same cycle, where a gate of their own would save about what it costs.
 
 Every group that the core reset clears has core_reset_n, the output of the
 core reset synchronizer, in its enable, so its gate is open while the reset is
@@ -1212,6 +1214,29 @@ rxI_fclk tree on a hub of their own. The layout copies a gate until each copy
 drives at most 24 registers within 50 um, and every copy shares the gate's
 enable and test enable. The registers behind them are sinks of their clock
 with the targets given under Clock trees.
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds STATUS.PARITY_LANE (interface specification, Registers) to
+the register block. Eight flags, one a lane, take the drop_parity pulse of
+their lane in every cycle without a write to PARITY_DROPS, so a flag sets
+exactly where the counter counts. A STATUS write clears the flags whose bits
+are 1, a set in the same cycle wins, and core_reset_n clears all eight. The
+flags read in STATUS[15:8]. They stay on the ungated core_clk tree with the
+other STATUS bits.
+
+The change is made as a functional ECO on the routed layout of release 1.1,
+whose outline, pins, placement, clock tree and supply mesh stay as they are.
+The RTL and bench of release 1.1 are unchanged, and the change is a patch to
+them. The patched RTL is synthesized with the frozen script, and the
+registers whose next state differs from the routed netlist's (the eight flags
+and access_rdata bits 8 to 15) take their cones from the new netlist, where no
+routed net of equal function already exists. The new flops are scan flops,
+each stitched into the chain just ahead of the nearest scan flop of the
+ungated tree, and clocked from that flop's leaf. The gates that no longer
+drive anything are removed. The ECO's own targets are in the sign-off
+configuration of release 1.2.
 
 Verification
 ------------
@@ -1250,7 +1275,12 @@ PASS or BENCH FAIL.
      - parity errors, state 3, duplicates, strays, late records, disabled map
        entries and types on every lane; counter saturation; a record swept
        across the cycle in which TIMEOUT expires, where the mask and the
-       payload must agree
+       payload must agree. In release 1.2 also the PARITY_LANE flags: each
+       lane alone, two lanes in one cycle, a set and its clear in one cycle,
+       a STATUS read in the set cycle, a PARITY_DROPS write in the drop
+       cycle, a lane disabled with a bad record in flight, a saturated
+       counter, and core_rst_n in mid-traffic with an access in the first
+       cycle after release
    * - missing
      - one and two missing rounds, the guarded jump, each feedline as the only
        short one of a round in each slot; a record of T+1 swept across the
