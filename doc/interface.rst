@@ -292,8 +292,9 @@ disabled lane are dropped without being counted.
 STATUS.PARITY_LANE tells which lanes deliver records with parity errors. Bit i
 is set at the end of each core cycle in which PARITY_DROPS counts a record of
 lane i, also while PARITY_DROPS stays at 0xFFFF. A record that PARITY_DROPS
-does not count sets nothing, such as a record of a disabled lane, of a lane
-whose FIFO is in reset, or in the cycle of a write to PARITY_DROPS. Like the
+does not count sets nothing, such as a record of a disabled lane or of a lane
+not enabled in the record's slot, a record of a lane whose FIFO is in reset,
+or one in the cycle of a write to PARITY_DROPS. Like the
 other STATUS bits, a bit is cleared by writing 1 to it and by core_rst_n.
 
 PARITY_LANE came with release 1.2. Release 1.1 reads 0 in STATUS[15:8] and
