@@ -32,9 +32,9 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/views.mk
 -include model/model.mk
+-include flow/eco.mk
 -include scripts/checks.mk
 -include scripts/load_rates.mk
--include flow/eco.mk
 
 # the last netlist and layout of the flow
 # the equivalence check pairs no copy of a clock gate that placement makes, and ends without an answer on the
