@@ -35,6 +35,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include scripts/checks.mk
 -include scripts/load_rates.mk
+-include scripts/seq_equivalence.mk
 
 # the last netlist and layout of the flow
 # the equivalence check pairs no copy of a clock gate that placement makes, and ends without an answer on the
