@@ -19,7 +19,7 @@ ECO_FINAL_DEF = $(ECO_LAYOUT_DIR)/$(TOP).final.def
 ECO_FINAL_NETLIST = $(ECO_LAYOUT_DIR)/$(TOP).final.v
 ECO_GDS = $(ECO_LAYOUT_DIR)/$(TOP).gds
 
-.PHONY: eco_sources eco_synth eco_layout eco_equivalence eco_checks signoff-ci-eco check_eco_patch_bad_input
+.PHONY: eco_sources eco_synth eco_layout eco_views eco_equivalence eco_checks signoff-ci-eco check_eco_patch_bad_input
 check_bad_inputs: check_eco_patch_bad_input
 
 # the checks of the eco layout run the release's own rules in a second make with LAYOUT_DIR set to the eco's
@@ -117,6 +117,10 @@ eco_checks: $(ECO_GDS) $(ECO_RTL_FILES) $(LAYOUT_FLOORPLAN_DEF)
 	    check_scan_shift check_known hold_census || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(check_floorplan_arguments) --placed-def $(ECO_FINAL_DEF) || status=1; \
 	exit $$status
+
+# the hand-off views of the eco layout alone, in build/eco/layout/views
+eco_views: $(ECO_GDS)
+	$(eco_make) views
 
 # equivalence of the eco netlist with the patched rtl
 eco_equivalence: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
