@@ -1195,8 +1195,9 @@ These stay ungated:
   lookup pipeline);
 - close_mask, whose load follows the close by count, a 64-feedline reduction
   too deep for an enable;
-- STATUS, eleven flags that load on a drop pulse or an access decided in the
-  same cycle, where a gate of their own would save about what it costs.
+- STATUS, eleven flags that load on a drop pulse or on an access decided in
+  the same cycle. The eight flags of release 1.2 stay ungated like the three
+  of release 1.1, so the ECO adds no gate.
 
 Every group that the core reset clears has core_reset_n, the output of the
 core reset synchronizer, in its enable, so its gate is open while the reset is
