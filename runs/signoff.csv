@@ -19,3 +19,23 @@ corona_sag,setup_slack_ns,0.057752
 corona_sag,synth_cells,51229
 corona_sag,timed_endpoints,45374
 corona_sag,wire_length_um,599847
+corona_sag_eco,bench_latency_cycles,12
+corona_sag_eco,bench_lost_records,0
+corona_sag_eco,bench_round_in_cycles,96
+corona_sag_eco,bench_round_out_cycles,51
+corona_sag_eco,bench_stabilizers,768
+corona_sag_eco,cell_area_um2,9539.18
+corona_sag_eco,core_area_um2,24633.8
+corona_sag_eco,die_area_um2,25335.9
+corona_sag_eco,excepted_endpoints,22694
+corona_sag_eco,exceptions,21
+corona_sag_eco,hold_slack_ns,0.006829
+corona_sag_eco,max_delays_ns,2.1278
+corona_sag_eco,period_ns,0.8889
+corona_sag_eco,power_mw,52.0577
+corona_sag_eco,round_in_excess_cycles,0
+corona_sag_eco,round_out_excess_cycles,3
+corona_sag_eco,setup_slack_ns,0.057629
+corona_sag_eco,synth_cells,51748
+corona_sag_eco,timed_endpoints,45406
+corona_sag_eco,wire_length_um,601629
