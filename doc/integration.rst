@@ -8,14 +8,54 @@ its south edge. The readout chip's eight inbound lanes, the two lanes
 to the decoder and the decoder's xoff all land on that edge. The register
 port, clocks, resets and test pins are on the north edge.
 
-The block is signed off. Release 1.1 (run ``release-1.1``) rebuilt it from a
-clean checkout of commit b5bd2cb to GDS, and its sign-off ended SIGNOFF PASS.
+The block is signed off. Release 1.2 (run ``release-1.2``) rebuilt release
+1.1 from a clean checkout to GDS, made the functional ECO of release 1.2 on its
+routed database, and both sign-offs ended SIGNOFF PASS. Release 1.1 (run
+``release-1.1``, commit b5bd2cb) is the layout that the ECO starts from.
 
 The function and the rules at the pins are given in the Corona-SAG block plan
 and the Corona-SAG interface specification. Each figure below names the run
 or report that gave it. Run names are those of the run table in Runs, and the
 link report is the output of ``make link_report`` on the layout of run
 ``release-1.1``.
+
+Release 1.2
+-----------
+
+Release 1.2 adds STATUS[15:8] PARITY_LANE to the register map (Corona-SAG
+interface specification, Registers). Release 1.1 reads 0 there. Nothing else
+changes at the ports, and the ECO keeps the outline, the pins and their order,
+the placement of every cell of release 1.1 but the 48 gates that it removes,
+the clock tree but its eight new sinks, and the supply mesh and pins on M8
+and M9, which sign-off's frozen check confirms against release 1.1's routed
+DEF. The views of release 1.2 are written from the ECO layout into
+``build/eco/layout/views/`` by ``make eco_views`` (and by ``make signoff``).
+They compare with those of run ``release-1.1`` as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.1
+   * - Abstract LEF
+     - the same file: outline, pins, pin layers and obstructions unchanged
+   * - GDS, netlist, netlist with supply pins, SPEF
+     - changed: 96 cells added and 48 removed (59,804 cells against
+       59,756), 316 nets routed again
+   * - Liberty abstracts at SS, TT and FF
+     - the same pins, arcs and tables. About a tenth of the values moved,
+       by 0.1 ps at the median and at most 1.6 ps at SS and 2.1 ps at FF. At
+       TT the clock-to-output arc of scan_out[11] moved by 23.5 ps and every
+       other value by at most 1.2 ps
+   * - SDC of both modes
+     - the same constraints but for the register that a budget counts from:
+       the scan ports' in the functional mode at each corner, and every data
+       port's in the shift mode at TT and FF, since the register nearest the
+       mean clock arrival is another one once the eight new sinks are in
+
+The figures in the rest of these notes are those of run ``release-1.1``
+unless a table names run ``release-1.2``. The link figures of run
+``release-1.2`` are in the section Link timing.
 
 Outline and pins
 ----------------
@@ -301,8 +341,10 @@ Link timing
 ~~~~~~~~~~~
 
 The link report holds one row for each lane at SS and at FF. Its worst
-figures on the layout of run ``release-1.1`` are below. All lanes and
-core_clk are within budget at both corners.
+figures on the ECO layout of run ``release-1.2`` are below. They equal those
+of run ``release-1.1`` but for the rx2 clock and core_clk, whose figures of
+release 1.1 follow in parentheses. All lanes and core_clk are within budget
+at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -325,8 +367,8 @@ core_clk are within budget at both corners.
      - 106.6 ps (rx2, rx3)
    * - rx_fclk insertion
      - at most 350 ps
-     - 210.9 ps (rx2)
-     - 116.2 ps (rx2)
+     - 211.1 ps (rx2; 210.9)
+     - 116.3 ps (rx2; 116.2)
    * - tx data and frame valid before a tx_fclk edge
      - at least 330 ps
      - 425.7 ps (tx0)
@@ -341,11 +383,11 @@ core_clk are within budget at both corners.
      - 209.3 ps (tx1)
    * - core_clk insertion and skew
      - at most 350 ps and 80 ps
-     - 295.4 ps and 53.8 ps
-     - 184.4 ps and 38.3 ps
+     - 296.0 ps and 54.3 ps (295.4 and 53.8)
+     - 184.6 ps and 38.5 ps (184.4 and 38.3)
 
 The rx2 pin window hold slack at SS (26.0 ps) and the core_clk skew at SS,
-26.2 ps under its budget, are the tightest of these figures.
+25.7 ps under its budget, are the tightest of these figures.
 
 Resets
 ------
