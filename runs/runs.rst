@@ -252,3 +252,49 @@ unless noted. Records give the cause and fix of each.
      - 0
      - 9,532 (cells)
      - release 1.1
+   * - eco-trial-route
+     - ECO to detailed route, the route in a session of its own
+     - not read
+     - not read
+     - not read
+     - 0
+     - 2,222 router violations
+     - not read
+     - release 1.2
+   * - eco-trial-hold
+     - ECO to GDS; setup and hold repaired
+     - +45.8 (flow)
+     - 0
+     - +7.1 (shift, FF, flow)
+     - 0
+     - 0
+     - 67 cells added by repair
+     - release 1.2
+   * - eco-trial-equiv
+     - whole ECO sign-off, FAIL (equiv, rtl and gatesim on
+       access_rdata[14]; record)
+     - +57.2
+     - 0
+     - +7.0 (shift, FF)
+     - 0
+     - 0
+     - 9,542 (cells)
+     - release 1.2
+   * - eco-trial-scan
+     - ECO to GDS; floorplan check FAIL (a scan_en leaf at 32 loads)
+     - +46.1 (flow)
+     - 0
+     - +7.1 (shift, FF, flow)
+     - 0
+     - 0
+     - not read
+     - release 1.2
+   * - release-1.2
+     - both sign-offs PASS, and every own check on both layouts
+     - +57.6
+     - 0
+     - +6.8 (shift, FF)
+     - 0
+     - 0
+     - 9,539 (cells)
+     - release 1.2
