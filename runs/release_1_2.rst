@@ -222,9 +222,9 @@ timing (174.98 and 174.99 ps at FF); sign-off measures the output hold
 against the register nearest the mean clock arrival of the port registers,
 which moved from 172.1 to 172.3 ps with the new sinks, and the register it
 picks moved with it. The hand-off constraints of the shift mode at FF name a
-different register for the same reason (``doc/integration.rst``, Release
-1.2). Neither figure was held exactly, as the ECO's brief asked; both are
-met with the 8 ps uncertainty.
+different register for the same reason (Corona-SAG integration notes,
+section Release 1.2). Neither figure was held exactly, though the ECO was to
+keep them. Both are met with the 8 ps uncertainty.
 
 Trials
 ------
