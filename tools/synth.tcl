@@ -1,6 +1,6 @@
-# usage: gatesyn tools/synth.tcl OUT_DIR THREADS SDC STABILIZERS|- SOURCES.., with SYNTH_LIBS set by tools.mk
-lassign $argv out_dir threads sdc stabilizers
-set sources [lrange $argv 4 end]
+# usage: gatesyn tools/synth.tcl OUT_DIR THREADS SDC TOP STABILIZERS|- SOURCES.., with SYNTH_LIBS set by tools.mk
+lassign $argv out_dir threads sdc top stabilizers
+set sources [lrange $argv 5 end]
 
 # libraries
 foreach lib $::env(SYNTH_LIBS) {
@@ -28,9 +28,9 @@ set_design_rules -same_polarity
 set_reset_inputs {core_rst_n rx_rst_n reg_rst_n}
 set_keep_hierarchy -all -across
 if {$stabilizers eq "-"} {
-    read_rtl -top corona_sag $sources
+    read_rtl -top $top $sources
 } else {
-    read_rtl -top corona_sag -parameter STABILIZERS=$stabilizers $sources
+    read_rtl -top $top -parameter STABILIZERS=$stabilizers $sources
 }
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -45,4 +45,4 @@ report_cell_usage > $out_dir/cells_by_module.txt
 report_checks -path_count 20 -digits 1 > $out_dir/setup_paths.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 
-write_netlist -flat -paths $out_dir/corona_sag.v
+write_netlist -flat -paths $out_dir/$top.v

@@ -30,7 +30,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(SYNTH_NETLIST): export SYNTH_LIBS = $(SLOW_LIBS)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -f $@
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(FUNC_SDC) $(or $(STABILIZERS),-) \
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(FUNC_SDC) $(TOP) $(or $(STABILIZERS),-) \
 	    $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-4]|PROOF-001' $(SYNTH_DIR)/synth.log || true
 
