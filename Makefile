@@ -12,6 +12,10 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 # empty builds the size that the RTL gives
 STABILIZERS ?=
 
+# settings of a level other than release 1.1, which flow/settings.tcl reads after its own
+LEVEL_SETTINGS ?=
+level_env = $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS=$(abspath $(LEVEL_SETTINGS)))
+
 # the specification's share of SLVT cells
 SLVT_LIMIT_PCT = 32
 
@@ -33,6 +37,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include model/model.mk
 -include flow/eco.mk
+-include flow/derivative.mk
 -include scripts/checks.mk
 -include scripts/load_rates.mk
 -include scripts/seq_equivalence.mk
@@ -71,6 +76,7 @@ early: $(EARLY_INPUT)
 # coverage and mutants run on every landing now that the bench passes
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 SIGNOFF_CORES = 8
+SIGNOFF_CI_OUT ?= build/signoff-ci
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI_OUT)

@@ -24,7 +24,7 @@ check_bad_inputs: check_eco_patch_bad_input
 
 # the checks of the eco layout run the release's own rules in a second make with LAYOUT_DIR set to the eco's
 # folder, which sees neither the eco's rules nor the release's stages for the same files
-ifeq ($(ECO_SUBMAKE),)
+ifeq ($(ECO_SUBMAKE)$(DERIVATIVE_SUBMAKE),)
 
 eco_sources: $(ECO_DESIGN)
 eco_synth: $(ECO_SYNTH_NETLIST)

@@ -22,12 +22,12 @@ picture: $(LAYOUT_IMAGE)
 
 layout_env = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
     SDC=$(abspath $(LAYOUT_SDC)) SCAN_SDC=$(abspath $(LAYOUT_SCAN_SDC)) SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) \
-    LIMITS=$(abspath $(LAYOUT_LIMITS)) LAYOUT_THREADS=$(LAYOUT_THREADS)
+    LIMITS=$(abspath $(LAYOUT_LIMITS)) LAYOUT_THREADS=$(LAYOUT_THREADS) $(level_env)
 
 # a stage depends on the shared part of flow/settings.tcl and on its own part, so a changed setting
 # restarts the flow from the stage that reads it
-settings_part = $(shell awk -v part=$(1) '/^\# [a-z]+$$/ { label = $$2 } \
-    label == "" || label == "libraries" || label == part' flow/settings.tcl | sha256sum)
+settings_part = $(shell awk -v part=$(1) 'FNR == 1 { label = "" } /^\# [a-z]+$$/ { label = $$2 } \
+    label == "" || label == "libraries" || label == part' flow/settings.tcl $(LEVEL_SETTINGS) | sha256sum)
 
 define layout_stage
 @mkdir -p $(LAYOUT_DIR)/logs
@@ -115,7 +115,7 @@ check_floorplan_arguments = --floorplan-def $(LAYOUT_FLOORPLAN_DEF) --settings f
     --limits $(LAYOUT_LIMITS)
 
 check_floorplan: $(LAYOUT_FLOORPLAN_DEF) $(LAYOUT_PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py $(check_floorplan_arguments) --placed-def $(LAYOUT_PLACED_DEF)
+	$(level_env) $(PYTHON) scripts/check_floorplan.py $(check_floorplan_arguments) --placed-def $(LAYOUT_PLACED_DEF)
 
 # the same check on a copy with rx0_data[0] moved to the east edge must fail on the pin sides
 check_floorplan_bad_input: $(LAYOUT_FLOORPLAN_DEF) $(LAYOUT_PLACED_DEF)
@@ -123,7 +123,7 @@ check_floorplan_bad_input: $(LAYOUT_FLOORPLAN_DEF) $(LAYOUT_PLACED_DEF)
 	    moving && /PLACED|FIXED/ { sub(/(PLACED|FIXED) \( [0-9]+ [0-9]+ \) N/, "FIXED ( " east " 50000 ) W"); moving = 0 } \
 	    { print }' $(LAYOUT_PLACED_DEF) > $(LAYOUT_DIR)/damaged.def
 	! cmp -s $(LAYOUT_DIR)/damaged.def $(LAYOUT_PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py $(check_floorplan_arguments) --placed-def $(LAYOUT_DIR)/damaged.def \
+	$(level_env) $(PYTHON) scripts/check_floorplan.py $(check_floorplan_arguments) --placed-def $(LAYOUT_DIR)/damaged.def \
 	    > $(LAYOUT_DIR)/damaged.txt; test $$? -eq 1
 	grep '^FAIL  no pins east, west or inside' $(LAYOUT_DIR)/damaged.txt
 

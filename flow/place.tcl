@@ -18,7 +18,48 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
+# lane columns
+# each lane's capture flops, fifo and clock mux are held to its column of the south band, one slot a pin group
+# as in pins.tcl, so that the lane's clock tree stays beside its pins
+set lane_regions {}
+if {$lane_band > 0} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set slot [expr {double([[$block getDieArea] xMax]) / [llength $south_groups]}]
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set region [odb::dbRegion_create $block lane_$lane]
+    odb::dbBox_create $region [expr {max([$core xMin], round($lane * $slot))}] [$core yMin] \
+      [expr {round(($lane + 1) * $slot)}] [expr {[$core yMin] + round($lane_band * $dbu)}]
+    set group [odb::dbGroup_create $region lane_$lane]
+    lappend lane_regions $group $region
+    set prefixes [lmap unit {u_rx_capture u_rx_fifo u_clock_mux} {string cat "g_lane\\\[$lane\\\]." $unit .}]
+    set members 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      foreach prefix $prefixes {
+        if {[string first $prefix $name] == 0} {
+          $group addInst $inst
+          incr members
+          break
+        }
+      }
+    }
+    if {$members == 0} {
+      error "lane $lane has no capture, fifo or clock mux cells"
+    }
+    puts "lane $lane column holds $members cells"
+  }
+}
+
 global_placement -timing_driven -density $place_density
+
+# the detailed placer keeps every other cell out of a region, port and clock buffers too, so the columns are
+# dropped once the lanes have their places
+foreach {group region} $lane_regions {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # clock gates
 # copied by cluster of their registers once these have places, ahead of the scan_en tree, which takes the

@@ -98,6 +98,9 @@ set ir_input_activity 0.2
 set density_bin 10.8
 set array_unit u_stabilizer_array
 set array_density_limit 0.65
+# depth in um of the south band in which each lane's capture flops and fifo are held to the lane's column, or 0
+# to leave them free
+set lane_band 0
 
 # corners
 # the fast libraries carry the same names with FF for SS, and the srams have one view for both corners
@@ -183,3 +186,9 @@ foreach flavor $vt_flavors {
 # eco
 set eco_setup_margin 5
 set eco_hold_margin 3
+
+# level
+# a level other than release 1.1 sets its own values after these
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+  source $::env(LEVEL_SETTINGS)
+}
