@@ -74,6 +74,7 @@ $(CHECKS_SPEF): $(CHECKS_DEF) scripts/extract.tcl
 # $(call timing_check,SCRIPT,CORNER,DEF,PARASITICS,CLOCKS,REPORT)
 # a report counts only when its last line passes, so a crash or a report cut short fails
 timing_check_command = CHECK_DEF=$(3) CHECK_CORNER=$(2) CHECK_PARASITICS=$(4) CHECK_CLOCKS=$(5) CHECK_REPORT=$(6) \
+    CHECK_FUNC_SDC=$(FUNC_SDC) CHECK_SCAN_SDC=$(SCAN_SDC) \
     $(OPENROAD) -no_splash -threads $(CHECKS_THREADS) -exit scripts/$(1).tcl
 
 define timing_check
@@ -135,7 +136,7 @@ $(CHECKS_DIR)/scan/expect.args: $(CHECKS_DIR)/scan/chains.tsv
 $(CHECKS_DIR)/scan/shift.txt: $(CHECKS_DIR)/netlist_rvt.v $(CHECKS_DIR)/scan/expect.args scripts/scan_shift_tb.sv \
     $(SRAM_MODELS)
 	$(call simulate_arguments,$(@D)/shift.f,$(CELL_MODELS),$(SRAM_MODELS) $(CHECKS_DIR)/netlist_rvt.v \
-	    scripts/scan_shift_tb.sv,)
+	    scripts/scan_shift_tb.sv,DUT=$(TOP))
 	$(call simulate,$(@D)/shift.f $(@D)/expect.args,scan_shift_tb) > $@.run 2>&1 || { cat $@.run; exit 1; }
 	grep -q '^SCAN PASS' $@.run || { cat $@.run; exit 1; }
 	mv $@.run $@
@@ -145,7 +146,7 @@ $(CHECKS_DIR)/scan/shift.txt: $(CHECKS_DIR)/netlist_rvt.v $(CHECKS_DIR)/scan/exp
 # $(call known_after_reset,ARGUMENT_FILE,SOURCES,DEFINES,REPORT)
 define known_after_reset
 @mkdir -p $(CHECKS_DIR)/known
-$(call simulate_arguments,$(1),$(CELL_MODELS),$(SRAM_MODELS) $(2) scripts/known_after_reset_tb.sv,$(3))
+$(call simulate_arguments,$(1),$(CELL_MODELS),$(SRAM_MODELS) $(2) scripts/known_after_reset_tb.sv,$(3) DUT=$(TOP))
 $(call simulate,$(1),known_after_reset_tb) > $(4).run 2>&1 || { cat $(4).run; exit 1; }
 grep -q '^KNOWN PASS' $(4).run || { cat $(4).run; exit 1; }
 mv $(4).run $(4)
@@ -259,7 +260,7 @@ check_scan_shift_bad_input: $(CHECKS_DIR)/netlist_rvt.v $(CHECKS_DIR)/scan/expec
 	    test $$? -eq 1
 	grep '^FAIL  chain 5: ' $(BAD_DIR)/trace.txt
 	$(call simulate_arguments,$(BAD_DIR)/shift.f,$(CELL_MODELS),$(SRAM_MODELS) $(BAD_DIR)/chain_cut.v \
-	    scripts/scan_shift_tb.sv,)
+	    scripts/scan_shift_tb.sv,DUT=$(TOP))
 	$(call simulate,$(BAD_DIR)/shift.f $(CHECKS_DIR)/scan/expect.args,scan_shift_tb) > $(BAD_DIR)/shift.txt 2>&1; \
 	    test $$? -ne 0
 	grep '^chain  5  FAIL' $(BAD_DIR)/shift.txt
@@ -269,10 +270,10 @@ check_scan_shift_bad_input: $(CHECKS_DIR)/netlist_rvt.v $(CHECKS_DIR)/scan/expec
 check_known_bad_input: $(RTL_FILES) $(SRAM_MODELS)
 	@mkdir -p $(BAD_DIR)/rtl
 	cp $(RTL_FILES) $(BAD_DIR)/rtl/
-	awk '/reg_ack <= 1.b0;/ && !done { done = 1; next } { print } END { exit !done }' rtl/reg_port.sv \
-	    > $(BAD_DIR)/rtl/reg_port.sv
+	awk '/reg_ack <= 1.b0;/ && !done { done = 1; next } { print } END { exit !done }' \
+	    $(filter %/reg_port.sv,$(RTL_FILES)) > $(BAD_DIR)/rtl/reg_port.sv
 	$(call simulate_arguments,$(BAD_DIR)/known.f,$(CELL_MODELS),$(SRAM_MODELS) \
-	    $(addprefix $(BAD_DIR)/rtl/,$(notdir $(RTL_FILES))) scripts/known_after_reset_tb.sv,INTERNAL_CONTROLS)
+	    $(addprefix $(BAD_DIR)/rtl/,$(notdir $(RTL_FILES))) scripts/known_after_reset_tb.sv,INTERNAL_CONTROLS DUT=$(TOP))
 	$(call simulate,$(BAD_DIR)/known.f,known_after_reset_tb) > $(BAD_DIR)/known.txt 2>&1; test $$? -ne 0
 	grep 'KNOWN FAIL .* first on reg_ack' $(BAD_DIR)/known.txt
 
@@ -284,6 +285,7 @@ check_bad_inputs: hold_census_bad_input
 
 # $(call hold_census_command,MODE,DEF,PARASITICS,FUNCTIONAL_SLACKS,REPORT)
 hold_census_command = CHECK_MODE=$(1) CHECK_DEF=$(2) CHECK_PARASITICS=$(3) CHECK_FUNC_SLACKS=$(4) CHECK_REPORT=$(5) \
+    CHECK_FUNC_SDC=$(FUNC_SDC) CHECK_SCAN_SDC=$(SCAN_SDC) CHECK_SHIFT_SDC=$(SHIFT_SDC) \
     $(OPENROAD) -no_splash -threads $(CHECKS_THREADS) -exit scripts/hold_census.tcl
 
 # $(call hold_census,MODE,REPORT)

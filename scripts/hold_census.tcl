@@ -30,10 +30,10 @@ read_def $def_file
 # one session, so the functional mode runs first and its slacks are read back in the shift mode's session.
 set ::clock_tree_built 1
 if {$mode eq "func"} {
-  read_sdc constraints/corona_sag.func.sdc
-  read_sdc constraints/corona_sag.scan.sdc
+  read_sdc $::env(CHECK_FUNC_SDC)
+  read_sdc $::env(CHECK_SCAN_SDC)
 } else {
-  read_sdc constraints/corona_sag.shift.sdc
+  read_sdc $::env(CHECK_SHIFT_SDC)
   # the timer passes no edge through a clock gate whose test enable is held at 1, so scan_en is held at the scan
   # flops instead, as in the flow, and the gated registers' scan hops are timed
   source flow/shift_mode.tcl

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DUT
+`define DUT corona_sag
+`endif
+
 module known_after_reset_tb;
 
   localparam int LANES = 8;
@@ -30,7 +34,7 @@ module known_after_reset_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  corona_sag dut (
+  `DUT dut (
     .rx0_data(rx_data[0]),
     .rx1_data(rx_data[1]),
     .rx2_data(rx_data[2]),

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DUT
+`define DUT corona_sag
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -52,7 +56,7 @@ module scan_shift_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  corona_sag dut (.*);
+  `DUT dut (.*);
 
   // shift clock, 10 ns, low in the first half of each cycle
   always begin

@@ -11,7 +11,7 @@ check_bad_inputs: check_seq_equivalence_bad_input
 define seq_equivalence
 rm -rf $(3)
 mkdir -p $(3)
-GOLD_NETLIST=$(1) GATE_NETLIST=$(2) WORK_DIR=$(3) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) \
+GOLD_NETLIST=$(1) GATE_NETLIST=$(2) TOP=$(TOP) WORK_DIR=$(3) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) \
     yosys -q -l $(3)/yosys.log -c scripts/seq_equivalence.tcl > $(3)/result.txt 2>&1; \
     status=$$?; cat $(3)/result.txt; exit $$status
 endef
@@ -37,7 +37,7 @@ check_seq_equivalence_bad_input: $(SEQ_EQUIV_SCRIPTS) $(ECO_SYNTH_NETLIST) $(ECO
 	        if (bit27 && n > bit27 && !done && line ~ /\.D\(/) { sub(/\.D\([^)]*\)/, data26, line); done = 1 } print line } \
 	        exit !done }' $(ECO_FINAL_NETLIST) > $(SEQ_EQUIV_DIR)/bad/netlist.v
 	! cmp -s $(SEQ_EQUIV_DIR)/bad/netlist.v $(ECO_FINAL_NETLIST)
-	GOLD_NETLIST=$(ECO_SYNTH_NETLIST) GATE_NETLIST=$(SEQ_EQUIV_DIR)/bad/netlist.v WORK_DIR=$(SEQ_EQUIV_DIR)/bad/work \
+	GOLD_NETLIST=$(ECO_SYNTH_NETLIST) GATE_NETLIST=$(SEQ_EQUIV_DIR)/bad/netlist.v TOP=$(TOP) WORK_DIR=$(SEQ_EQUIV_DIR)/bad/work \
 	    ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) yosys -q -l $(SEQ_EQUIV_DIR)/bad/yosys.log -c scripts/seq_equivalence.tcl \
 	    > $(SEQ_EQUIV_DIR)/bad/result.txt 2>&1; test $$? -eq 1
 	grep 'seq_equivalence: Networks are NOT EQUIVALENT' $(SEQ_EQUIV_DIR)/bad/result.txt

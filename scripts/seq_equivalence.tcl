@@ -1,10 +1,10 @@
-# usage: yosys -c scripts/seq_equivalence.tcl, with GOLD_NETLIST, GATE_NETLIST, WORK_DIR and ASAP7_LIB_DIR set
+# usage: yosys -c scripts/seq_equivalence.tcl, with GOLD_NETLIST, GATE_NETLIST, TOP, WORK_DIR and ASAP7_LIB_DIR set
 yosys -import
 
 set gold_netlist $::env(GOLD_NETLIST)
 set gate_netlist $::env(GATE_NETLIST)
 set work_dir $::env(WORK_DIR)
-set top corona_sag
+set top $::env(TOP)
 set lib_dir $::env(ASAP7_LIB_DIR)
 set script_dir [file dirname [file normalize [info script]]]
 file mkdir $work_dir

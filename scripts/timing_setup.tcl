@@ -35,8 +35,8 @@ read_def $def_file
 
 # the functional mode, as sign-off reads it
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
-read_sdc constraints/corona_sag.func.sdc
-read_sdc constraints/corona_sag.scan.sdc
+read_sdc $::env(CHECK_FUNC_SDC)
+read_sdc $::env(CHECK_SCAN_SDC)
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
