@@ -575,8 +575,19 @@ foreach inst [$block getInsts] {
     lappend loads [concat [center $inst] [list $enable]]
   }
 }
+# the port net keeps its own inputs beside the tree's top level, which count toward its fanout
+set tree_inputs [dict create]
+foreach load $loads {
+  dict set tree_inputs [lindex $load 2] 1
+}
+set port_inputs 0
+foreach iterm [[port_net scan_en] getITerms] {
+  if {[$iterm isInputSignal] && ![dict exists $tree_inputs $iterm]} {
+    incr port_inputs
+  }
+}
 set level 0
-while {[llength $loads] > $scan_en_fanout} {
+while {[llength $loads] + $port_inputs > $scan_en_fanout} {
   set next {}
   set index 0
   set clusters [expr {([llength $loads] + $scan_en_fanout - 1) / $scan_en_fanout}]
