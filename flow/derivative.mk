@@ -74,18 +74,19 @@ derivative_check_floorplan: $(DERIVATIVE_DESIGN)
 
 # the flow's timing targets and the project's own checks on the derivative's routed layout
 derivative_checks: $(DERIVATIVE_DESIGN)
-	$(derivative_make) -k -j 3 timing checks hold_census
+	$(derivative_make) -k -j 3 final checks hold_census
 
 # the derivative alone, to gds, with its sign-off and every own check, all run even where one fails
 derivative_signoff: $(DERIVATIVE_DESIGN)
-	$(derivative_make) final
+	$(derivative_make) gds
 	@mkdir -p $(DERIVATIVE_CHECKS_DIR)
 	status=0; \
 	signoff run $(DERIVATIVE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(DERIVATIVE_SIGNOFF_OUT) \
 	    | tee $(DERIVATIVE_CHECKS_DIR)/signoff.log; \
 	tail -n 1 $(DERIVATIVE_CHECKS_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(derivative_make) -k -j 3 timing checks hold_census || status=1; \
+	$(derivative_make) -k -j 3 final checks hold_census || status=1; \
 	$(derivative_make) -k seq_equivalence || status=1; \
+	$(derivative_make) -k equivalence || status=1; \
 	exit $$status
 
 derivative: derivative_signoff

@@ -33,9 +33,11 @@ INSERTION_REPORTS = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock_inser
 
 # release 1.1 and the eco of release 1.2, each to gds, then both sign-off configurations, the flow's timing targets
 # and the project's own checks on both layouts, the hand-off views of the eco layout, and the sequential equivalence
-# of the placed and eco netlists, all of them run even where one fails. only SIGNOFF PASS of both and every other
-# target passing let this pass.
-signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_DESIGN)
+# of the placed and eco netlists, then the derivative at 1,024 to gds with its sign-off, timing targets, own checks,
+# floorplan check and sequential equivalence. all of them run even where one fails, and only SIGNOFF PASS of the
+# three and every other target passing let this pass.
+signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_DESIGN) \
+    $(DERIVATIVE_DESIGN)
 	@mkdir -p $(CHECKS_DIR) $(ECO_CHECKS_DIR)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(CHECKS_DIR)/signoff.log; \
@@ -46,6 +48,7 @@ signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS) $(ECO_SYNTH_NETLIST) $(ECO
 	$(MAKE) -k -j 3 timing checks hold_census || status=1; \
 	$(MAKE) -k eco_checks || status=1; \
 	$(MAKE) -k seq_equivalence eco_seq_equivalence || status=1; \
+	$(MAKE) -k derivative_signoff || status=1; \
 	exit $$status
 
 checks: check_lane_skew check_tx_timing check_clock_insertion link_report check_slvt check_floorplan \
