@@ -1,10 +1,112 @@
 Corona-SAG interface specification
 ==================================
 
-This is what chip integration and a testbench see at the pins of
-``corona_sag``: ports, pin timing, the register map, and the outcome wherever
-two requests can meet on one address or resource. The block plan gives the
-function behind it. N is the parameter ``STABILIZERS``.
+This is what chip integration and a testbench see at the pins of the block:
+ports, pin timing, the register map, and the outcome wherever two requests can
+meet on one address or resource. The block plan gives the function behind it.
+N is the parameter ``STABILIZERS``.
+
+The block is built at two sizes, each a level of its own with release 1.2's
+function. ``corona_sag`` (release 1.1 and its ECO, release 1.2) has N = 768.
+``corona_sag_1024``, the derivative, has N = 1,024. Both levels have the same
+ports, pins, clocks, registers and rules, and differ only in the figures that
+follow from N, which are given under Sizes. The ID register tells them apart.
+
+Sizes
+-----
+
+Each figure follows from N by the rule given, as the RTL computes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - corona_sag, N = 768
+     - corona_sag_1024, N = 1,024
+   * - Tones a feedline
+     - N/64
+     - 12 (0 to 11)
+     - 16 (0 to 15)
+   * - Stabilizers a lane
+     - N/8
+     - 96
+     - 128
+   * - Tones dropped as strays
+     - N/64 to 15
+     - 12 to 15
+     - none
+   * - Map entry indices that are written
+     - 0 to N - 1
+     - 0 to 767, and an entry of 768 to 1,023 is counted but not written
+     - 0 to 1,023, every index
+   * - MAP words that the lookup reads, word {feedline, tone[3:1]}
+     - word bits [2:0] below N/128
+     - 48 of 64, bits [2:0] from 0 to 5
+     - all 64
+   * - Counted records a feedline needs for its mask bit to stay clear
+     - N/64
+     - 12
+     - 16
+   * - Round arrival at full rate
+     - N/8 core cycles
+     - 96
+     - 128
+   * - Round departure, 3 header and N/16 payload flits
+     - 3 + N/16 core cycles
+     - 51
+     - 67
+   * - Payload flits a round, flit k
+     - N/16, k from 0 to N/16 - 1
+     - 48, k up to 47
+     - 64, k up to 63
+   * - History words a round, 4 flits each
+     - N/64
+     - 12
+     - 16
+   * - HISTORY addresses of tag t that hold flits
+     - 0x800 + 64 t + k, k below N/16
+     - 0x800 + 64 t + 0x00 to 0x2F. The 16 addresses 0x800 + 64 t + 0x30 to
+       0x3F read words that are never written.
+     - 0x800 + 64 t + 0x00 to 0x3F, so every address from 0x800 to 0xFFF
+   * - ID reset value
+     - 0xC05A0000 + N
+     - 0xC05A0300
+     - 0xC05A0400
+   * - TIMEOUT reset value
+     - N/8 + N/16 + 8 core cycles
+     - 152
+     - 200
+   * - SKEW_TIMEOUT reset value
+     - N/16 - 8 core cycles
+     - 40
+     - 56
+   * - TIMERS reset value
+     - {SKEW_TIMEOUT, TIMEOUT}
+     - 0x00002898
+     - 0x000038C8
+   * - Lane skew and xoff, S + X, after a close by count
+     - at most N/16 - 7 core cycles
+     - 41
+     - 57
+   * - S + X after a close by lane order
+     - at most N/16 - 10 core cycles
+     - 38
+     - 54
+   * - xoff high while records arrive
+     - less than 16 x N/8 core cycles
+     - 1,536 (1.37 us)
+     - 2,048 (1.82 us)
+   * - Records stopped at the pins
+     - less than 15 x N/8 core cycles
+     - 1,440 (1.28 us)
+     - 1,920 (1.71 us)
+   * - rx_rst_n length
+     - at most 15 x N/8 - 22 core cycles
+     - 1,418 (1.26 us)
+     - 1,898 (1.69 us)
+
+The missing-feedline mask has 64 bits, one a feedline, at both sizes.
 
 Ports
 -----
@@ -175,17 +277,17 @@ Pin timing
    * - xoff, resets
      - Asynchronous. Each reset has a minimum length: core_rst_n 100 ns,
        rx_rst_n 20 ns, reg_rst_n 60 ns. rx_rst_n is at most
-       15 x N/8 - 22 core cycles long (1.26 us at N = 768).
+       15 x N/8 - 22 core cycles long (Sizes).
    * - Lane phase
      - Enabled lanes may differ in phase by S core cycles, and xoff may be
        high for X cycles while a round is being sent, with S + X at most
-       N/16 - 7 (41 at N = 768). Within that bound no record of an open
-       round is lost. After records were lost (a reset or a skipped round)
-       the round that then closes by lane order needs S + X at most
-       N/16 - 10 (38). xoff must not be held for 16 round times
-       (16 x N/8 core cycles) or more while records arrive, and the records
-       must not stop for 15 round times, because tags repeat every 32
-       rounds.
+       N/16 - 7. Within that bound no record of an open round is lost.
+       After records were lost (a reset or a skipped round) the round that
+       then closes by lane order needs S + X at most N/16 - 10. xoff must
+       not be held for 16 round times (16 x N/8 core cycles) or more while
+       records arrive, and the records must not stop for 15 round times,
+       because tags repeat every 32 rounds. Sizes gives each bound at both
+       sizes.
 
 Frames and flits
 ----------------
@@ -283,11 +385,17 @@ and ignore writes. An address that is not listed reads 0 and ignores writes.
      - HISTORY
      - read
      - undefined
-     - SRAM addr[10], SRAM word addr[9:2], 32-bit part addr[1:0]; flit k of
-       the latest round with tag t is at 0x800 + 64 t + k
+     - flit k of the latest round with tag t at 0x800 + 64 t + k
 
 The drop counters count all lanes together and stop at 0xFFFF. Records from a
 disabled lane are dropped without being counted.
+
+HISTORY gives each round tag t a block of 64 addresses from 0x800 + 64 t.
+Address bit 10 (t[4]) selects the history SRAM, bits [9:2] ({t[3:0], k[5:2]})
+its word and bits [1:0] the 32-bit part, so a read returns bits
+32 x k[1:0] + 31 to 32 x k[1:0] of the word that holds flit k. A round fills
+N/64 words of its block (Sizes). A word that has never been written returns
+undefined data.
 
 STATUS.PARITY_LANE tells which lanes deliver records with parity errors. Bit i
 is set at the end of each core cycle in which PARITY_DROPS counts a record of
