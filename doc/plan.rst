@@ -8,7 +8,9 @@ its stabilizer, assembles complete rounds, and sends detection events and
 leakage flags to the decoder on two outbound DDR lanes. A register port gives
 software access to control, status, the lane maps and the history of the last
 32 rounds. The block is one flat ASAP7 level named ``corona_sag`` with ten
-SRAMs, clocked at 1.125 GHz. The chip carries four copies.
+SRAMs, clocked at 1.125 GHz. The chip carries four copies. A second level,
+``corona_sag_1024``, is the same block at 1,024 stabilizers, as given under
+Derivative at N = 1,024.
 
 This document is the specification. The RTL is frozen at N = 768: later
 changes need a reason from a report, a review or a failing test. The ports, registers and every rule seen
@@ -22,7 +24,8 @@ The size parameter is ``STABILIZERS`` (N), a multiple of 64 from 768 to 1,024.
 It was set from the first synthesis to the value whose instance count came
 nearest the estimate of 49,000 instances. Every size gave more, from 54,048
 cells at 768 to 65,822 at 1,024, so N is 768. The counts at each size are in
-the run records. N is fixed at RTL freeze.
+the run records. N is fixed at RTL freeze. The derivative level has
+N = 1,024.
 
 .. list-table::
    :header-rows: 1
@@ -1238,6 +1241,295 @@ each stitched into the chain just ahead of the nearest scan flop of the
 ungated tree, and clocked from that flop's leaf. The gates that no longer
 drive anything are removed. The ECO's own targets are in the sign-off
 configuration of release 1.2.
+
+Derivative at N = 1,024
+-----------------------
+
+The derivative is the block at the planned size, for a chip that carries the
+full array of 4,096 stabilizers in four blocks. It is the level
+``corona_sag_1024``, with its own outline and layout. It has release 1.2's
+function, STATUS.PARITY_LANE included, with N = 1,024 and nothing else
+changed, so its ports, pin order and edges, clocks, modes, resets, register map
+and targets are those of ``corona_sag``. Every section of this plan holds for
+it with N = 1,024 except where this section gives another figure. The
+interface specification gives its figures at the pins under Sizes.
+
+Sources and freeze
+~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is release 1.1's RTL with the patch of release 1.2 and a
+patch of its own applied to a copy, so release 1.1 and release 1.2 still
+rebuild exactly from the same checkout. Its own patch renames the top module to
+``corona_sag_1024`` and gives STABILIZERS the default 1024. N is set there and
+nowhere else. Synthesis, the equivalence check and the testbench pass no
+override, and the testbench takes N from the ID register. The flow reads the
+settings of release 1.1 and then the derivative's own, which name the level
+and give the core's rows and sites.
+
+The derivative's RTL is frozen at its first synthesis (run d1024-synth) with
+the outline below, which then joins the derivative's limits as its die-area
+goal. A later change needs a reason from a report, a review or a failing test,
+and must leave release 1.1's RTL, scripts and bench as they are. It is a patch
+to the copy, or a change whose netlist and layout at N = 768 are shown
+identical. The cell limit stays 98,000, twice the estimate of 49,000
+instances, because that estimate is for the planned size.
+
+Sizes at 1,024
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - At N = 1,024
+   * - Feedlines (8 a lane)
+     - 64
+   * - Tones a feedline
+     - 16
+   * - Stabilizers a lane
+     - 128
+   * - Round arrival at full rate
+     - 128 cycles
+   * - Round departure, 3 header and 64 payload flits
+     - 67 cycles
+   * - Assembly buffer flops, 2 rounds x 1,024 x 2 bits
+     - 4,096
+   * - Previous-outcome flops
+     - 1,024
+   * - Received-tone map flops, 8 lanes x 2 slots x 128
+     - 2,048
+
+The groups of Clock gating scale with N. The array's 32 rows take 64 gates
+for the slot entries and 32 for the previous-outcome rows, and each
+received-tone map gate drives 16 registers. The feedline counters count to 16
+in 5 bits, so their group holds 768 registers, 384 a gate. The block has 310
+clock gates, against 286 at N = 768.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - d1024-synth
+     - Limit
+   * - Cells
+     - 63,155
+     - 98,000
+   * - Registers
+     - 12,488, and 310 clock gates
+     -
+   * - Area by the cell libraries, SRAMs included
+     - 12,690.6 um2
+     -
+   * - Area by the LEF, standard cells and SRAMs
+     - 9,336.7 + 3,511.2 = 12,847.9 um2
+     -
+   * - SLVT share
+     - 4.2%
+     - 32%
+   * - Worst setup slack, ideal clocks and wires
+     - -80.4 ps, lane FIFO record register to a received-tone map
+     -
+   * - Clock missed by the layout estimate of synthesis
+     - 23 ps, tx beat flop to its pin
+     -
+
+The same synthesis at N = 768 gives 51,239 cells and 10,560 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flops and clock gates
+     - Area (um2)
+   * - stabilizer_array
+     - 1
+     - 40,827
+     - 5,281
+     - 5,704.3
+   * - map_lookup, SRAMs included
+     - 8
+     - 9,389
+     - 2,728
+     - 2,051.8
+   * - history, SRAMs included
+     - 1
+     - 63
+     - 2
+     - 2,756.6
+   * - rx_fifo
+     - 8
+     - 5,296
+     - 2,776
+     - 1,077.8
+   * - round_window
+     - 1
+     - 4,511
+     - 937
+     - 608.3
+   * - rx_capture
+     - 8
+     - 768
+     - 512
+     - 160.5
+   * - reg_block
+     - 1
+     - 959
+     - 168
+     - 139.0
+   * - event_packer
+     - 1
+     - 426
+     - 197
+     - 78.6
+   * - reg_port
+     - 1
+     - 431
+     - 157
+     - 69.2
+   * - tx_lane
+     - 2
+     - 72
+     - 38
+     - 14.1
+   * - clock_mux
+     - 9
+     - 18
+     - 0
+     - 1.7
+   * - reset_sync
+     - 1
+     - 3
+     - 2
+     - 0.8
+   * - top level
+     - 1
+     - 392
+     - 0
+     - 27.8
+
+Unit areas are library areas, in which the ten SRAMs take 3,353.9 um2. The
+outline uses their LEF area.
+
+Outline
+~~~~~~~
+
+The rule of Floorplan holds. The die is a rectangle whose south edge is 1.6
+times its depth, with a 1.08 um margin around the core, and the starting
+utilization is 46%, counted as the LEF area of the synthesized standard cells
+and SRAMs over the core area. From d1024-synth the core needs
+12,847.9 / 0.46 = 27,930 um2. With die depth D, (1.6 D - 2.16) x (D - 2.16)
+= 27,930 gives a die of 214.21 by 133.88 um and a core of 212.05 by
+131.72 um, which is 487.8 rows of 0.270 um and 3,926.8 sites of 0.054 um.
+Each row adds 0.270 um of depth and 0.432 um, exactly 8 sites, of width, so
+every whole number of rows keeps the die at 1.6. 488 rows come nearest 46%
+(487 give 46.16%, 489 give 45.78%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+   * - Rows and sites
+     - 488 and 3,928
+   * - Core
+     - 212.112 x 131.760 um, 27,947.9 um2
+   * - Die
+     - 214.272 x 133.920 um, 28,695.3 um2
+   * - Die aspect
+     - 1.6000
+   * - Starting utilization
+     - 45.97%
+
+Zones and pins
+~~~~~~~~~~~~~~
+
+The zones keep their places under Floorplan and are sized from the unit areas
+of d1024-synth. The lane band ends 29.76 um above the core's south edge,
+because the map SRAMs of the odd lanes sit 22.68 um up (the even lanes'
+12.96 um), are 6.0 um tall, and keep a 1.08 um halo above them. That leaves
+102.0 um of core depth for the array. At its limit of 65% local density the
+array needs 5,704.3 / 0.65 = 8,776 um2 from synthesis, a square of 93.7 um,
+or 9,525 um2 from its placed area of 6,191.4 um2, a square of 97.6 um, so it
+fits the depth either way.
+
+Placement (run d1024-place) gives the zones below, in bins of 10.8 um. The
+array's zone is 111 bins with 11,782.7 um2 free for cells, and its densest
+bin holds 68.8%. The 65% limit holds for the zone's mean, as at N = 768.
+The packer's cells lie in bins that other units own, so it has no zone of its
+own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized area (um2)
+     - Placed zone density
+   * - stabilizer_array
+     - 5,704.3
+     - 58.4%
+   * - map_lookup (8, SRAMs included)
+     - 2,051.8
+     - 47.4%
+   * - rx_fifo (8)
+     - 1,077.8
+     - 47.3%
+   * - round_window
+     - 608.3
+     - 47.1%
+   * - rx_capture (8)
+     - 160.5
+     - 22.3%
+   * - reg_block
+     - 139.0
+     - 56.1%
+
+The south edge is cut into 11 slots of 19.479 um, one a pin group, with
+1.008 um (21 M5 tracks) between the pins of a group. The 118 north pins are
+1.440 um apart.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The targets are those under Clock trees, because none follows from N. The die
+is 12.9 um wider and 8.1 um deeper than at N = 768, which lengthens the tx
+branch from the north edge to the south-east corner, and the first clock tree
+of the derivative is held to the same limits. d1024-place used ideal clocks,
+so its figures include no clock tree.
+
+Scatter timing
+~~~~~~~~~~~~~~
+
+The scatter from the eight registered lookup results into the 4,096 buffer
+flops stays one cycle, and no stage is added, because the latency budget is
+the decoder's reaction time and keeps its four spare cycles. At SS with ideal
+clocks, d1024-place meets setup with 75.8 ps of slack and no failing
+endpoint, and hold with 7.2 ps. The worst path is the scatter, 12 cells from
+g_lane[4].u_map_lookup.write_index[2] to
+u_stabilizer_array.slot_entry[0][17][4][0]. At N = 768 the same path had
+108 ps (run place-768-rowread). The received-tone map path, the worst of
+d1024-synth, has 99.8 ps.
+
+The scatter is closed by placement and buffering first. If the routed layout
+misses it, part of the decode moves ahead of the result register, which keeps
+the cycle count. That fallback registers only the row selects or predecoded
+groups of the index, and its flops must fit the scan budget. The row selects
+alone, 32 a lane in place of five index bits, add 8 x (32 - 5) = 216 flops.
+The full row and column selects add 8 x (32 + 32 - 10) = 432, which do not
+fit.
+
+Scan budget
+~~~~~~~~~~~
+
+The scan ports stay at 16 chains of at most 800 flops, 12,800 positions.
+d1024-place stitches 12,428 scan flops, 776 or 777 a chain. The other 60 of
+the 12,488 registers are reset synchronizer stages, which are cleared
+asynchronously and stay off the chains. That leaves 372 positions, and every
+later change counts its flops against them before it is made.
 
 Verification
 ------------
