@@ -16,9 +16,9 @@ DERIVATIVE_LAYOUT_DIR = $(DERIVATIVE_DIR)/layout
 DERIVATIVE_CHECKS_DIR = $(DERIVATIVE_DIR)/checks
 DERIVATIVE_SIGNOFF_OUT = build/signoff/$(DERIVATIVE)
 
-.PHONY: derivative derivative_sources derivative_synth derivative_place derivative_layout derivative_equivalence \
-    derivative_seq_equivalence derivative_early derivative_check_floorplan derivative_checks derivative_signoff \
-    signoff-ci-derivative
+.PHONY: derivative derivative_sources derivative_synth derivative_place derivative_layout derivative_views \
+    derivative_equivalence derivative_seq_equivalence derivative_early derivative_check_floorplan derivative_checks \
+    derivative_signoff signoff-ci-derivative
 
 ifeq ($(ECO_SUBMAKE)$(DERIVATIVE_SUBMAKE),)
 
@@ -71,6 +71,10 @@ derivative_early: $(DERIVATIVE_DESIGN)
 
 derivative_check_floorplan: $(DERIVATIVE_DESIGN)
 	$(derivative_make) check_floorplan
+
+# the hand-off views of the derivative's layout under its own cell name, in build/corona_sag_1024/layout/views
+derivative_views: $(DERIVATIVE_DESIGN)
+	$(derivative_make) views
 
 # the flow's timing targets and the project's own checks on the derivative's routed layout
 derivative_checks: $(DERIVATIVE_DESIGN)
