@@ -25,11 +25,11 @@ FORCE:
 
 # content stamps
 # $(call stamp,FILES,WORDS) rewrites the stamp only when the content of its files or its words change, so a step
-# that depends on it is redone for a change of content and not for a newer date
+# that depends on it is redone for a change of content and not for a newer date. the new stamp is named after the
+# writing shell's process id, since makes that run side by side write the same stamps.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ sha256sum $(1); echo '$(2)'; } > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 include tools/tools.mk
