@@ -88,7 +88,7 @@ derivative_signoff: $(DERIVATIVE_DESIGN)
 	signoff run $(DERIVATIVE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(DERIVATIVE_SIGNOFF_OUT) \
 	    | tee $(DERIVATIVE_CHECKS_DIR)/signoff.log; \
 	tail -n 1 $(DERIVATIVE_CHECKS_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(derivative_make) -k -j 3 final checks hold_census || status=1; \
+	$(derivative_make) -k -j 3 final checks hold_census thin_paths || status=1; \
 	$(derivative_make) -k seq_equivalence || status=1; \
 	$(derivative_make) -k equivalence || status=1; \
 	exit $$status

@@ -114,7 +114,7 @@ eco_make = $(MAKE) --no-print-directory ECO_SUBMAKE=1 LAYOUT_DIR=$(ECO_LAYOUT_DI
 eco_checks: $(ECO_GDS) $(ECO_RTL_FILES) $(LAYOUT_FLOORPLAN_DEF)
 	status=0; \
 	$(eco_make) -k -j 3 final views check_lane_skew check_tx_timing check_clock_insertion link_report check_slvt \
-	    check_scan_shift check_known hold_census || status=1; \
+	    check_scan_shift check_known hold_census thin_paths || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(check_floorplan_arguments) --placed-def $(ECO_FINAL_DEF) || status=1; \
 	exit $$status
 

@@ -237,6 +237,20 @@ $(LAYOUT_DIR)/reports/timing_targets.txt: $(foreach run,$(TIMING_RUNS),$(LAYOUT_
 	if grep '^FAIL' $@.new; then exit 1; fi
 	mv $@.new $@
 
+# slack of the paths that the run records follow from release to release: the scatter and the array read at SS,
+# and at FF in shift mode the scan hops into the received-tone maps and tx1_data[15]
+THIN_PATH_RUNS = func_slow shift_fast
+.PHONY: thin_paths
+thin_paths: $(foreach run,$(THIN_PATH_RUNS),$(LAYOUT_DIR)/reports/thin_paths_$(run).txt)
+
+$(LAYOUT_DIR)/reports/thin_paths_%.txt: $(LAYOUT_FINAL_ODB) flow/thin_paths.tcl flow/shift_mode.tcl \
+    $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) $(LAYOUT_SHIFT_SDC)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	rm -f $@
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(layout_env) $(PNR) -exit flow/thin_paths.tcl \
+	    > $(LAYOUT_DIR)/logs/thin_paths_$*.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/thin_paths_$*.log; exit 1; }
+	cat $@
+
 # the shift constraints drop the hold check from the rx pins to the capture flops, which holds only while
 # scan_en selects their scan input, and scan shift through the gated registers holds only while scan_en opens
 # every clock gate. this proves both on the final layout.

@@ -45,7 +45,7 @@ signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS) $(ECO_SYNTH_NETLIST) $(ECO
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) \
 	    | tee $(ECO_CHECKS_DIR)/signoff.log; \
 	tail -n 1 $(ECO_CHECKS_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(MAKE) -k -j 3 timing checks hold_census || status=1; \
+	$(MAKE) -k -j 3 timing checks hold_census thin_paths || status=1; \
 	$(MAKE) -k eco_checks || status=1; \
 	$(MAKE) -k seq_equivalence eco_seq_equivalence || status=1; \
 	$(MAKE) -k derivative_signoff || status=1; \
