@@ -18,6 +18,12 @@ through the plan. The PARITY_LANE flags of release 1.2 add R25 to R31, found
 by working each way in which a parity drop, a STATUS access and a reset can
 meet through the plan and the interface specification.
 
+The derivative at 1,024 stabilizers was reviewed in the same way against the
+plan's section Derivative at N = 1,024. The widths, counters, address maps,
+timer resets and bounds that follow from N were worked at 1,024 and hold. The
+review found DR11 to DR15. Working the derivative's first pass through the
+plan found D1 to D4.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -381,3 +387,95 @@ meet through the plan and the interface specification.
      - Intended: writing 1 clears a flag. Release 1.1 reads 0 in STATUS[15:8]
        and ignores writes there, as the interface specification states.
      - ``access`` (STATUS written with all ones)
+   * - DR11
+     - The twelve testbench runs take about 36 s together at N = 768 and are
+       sized in rounds of N/8 cycles, so at 1,024 they simulate a third more
+       cycles of a larger design, 44 to 48 s, over the 40 s under which
+       sign-off asks all runs together to stay.
+     - medium
+     - The runs are timed at 1,024 before RTL freeze (45.5 to 49 s). Map
+       writes over the register port take about 20 s of that, and round
+       counts alone save under 3 s, so the derivative's workload also writes
+       its maps at the 4 ns reg_clk of the other runs and returns to 20 ns
+       for its traffic and measured accesses. midreset checks three rounds
+       after each lane restart instead of six. No case is dropped.
+     - sign-off's bench check of the derivative, with the measured time in
+       the derivative's run record
+   * - DR12
+     - CI takes 24 minutes for release 1.1 and the ECO. The derivative's
+       bench with mutants and its flow through placement with equivalence and
+       early checks bring it to about 40.
+     - medium
+     - The three sign-off steps and the two flows run side by side, and CI
+       prints each step's time and the total, at most 30 minutes.
+     - CI's printed step times on the landing commit
+   * - DR13
+     - The derivative has about 12,480 flops, 780 a chain in the 16 chains
+       that the frozen scan ports allow. Registering the full row and column
+       selects of the eight lanes adds at least 432 flops, 12,912 in all,
+       over 16 x 800.
+     - medium
+     - A scatter fallback registers only the row selects or predecoded
+       groups, and every addition is counted against the spare positions
+       first.
+     - the scan chain report of the derivative's layout, the floorplan
+       check (chains at most 800) and the scan shift simulation through
+       every chain
+   * - DR14
+     - The derivative's cell limit was set at twice its first synthesis,
+       131,644, while the estimate of 49,000 instances is for the planned
+       size. A derivative of 110,000 cells would pass its own limits and
+       break the customer's.
+     - medium
+     - The derivative's limits keep 98,000 cells, twice 49,000.
+     - sign-off's size check on the derivative
+   * - DR15
+     - The 1.6 aspect was applied to the core, not the die. A core of 212 by
+       132.5 um with 1.08 um margins gives a die of 214.2 by 134.7 um,
+       aspect 1.590, which the floorplan check fails.
+     - medium
+     - The aspect applies to the die, as at N = 768. The derivative's die is
+       214.272 by 133.920 um, aspect 1.6000.
+     - the floorplan check on the derivative's placed layout, in CI
+   * - D1
+     - At 1,024 the larger array drew the FIFOs and some capture flops of
+       lanes 3, 5, 6 and 7 up to 90 um east of their pins. rx3's tree spread
+       over 158 ps, its capture clock came to 205 ps against 200, and its
+       inbound hold at SS missed by 14.7 ps.
+     - high
+     - Each lane's capture flops, FIFO and clock mux are held to the lane's
+       column of the south band, 30 um deep, during global placement. The
+       columns are dropped before detailed placement, since the detailed
+       placer keeps every other cell, port and clock buffers too, out of a
+       region.
+     - the flow's lane targets and the per-lane inbound skew and window
+       report at SS and FF on the derivative's layout
+   * - D2
+     - The scan_en port drives the top level of the scan enable tree and its
+       own input. At 1,024 the tree's top had 24 buffers, 25 loads on the
+       port net against the fanout limit of 24.
+     - low
+     - The tree counts the port's own inputs, so the derivative's tree has
+       one more level. Release 1.1's layout is unchanged.
+     - the floorplan check's scan enable tree item on the derivative
+   * - D3
+     - At 1,024 the tone field is full and the stabilizer index covers every
+       value, so the map lookup's stray-tone drop and its check of an index
+       of N or more can never fire. Their code stays, since the RTL is shared
+       with release 1.1.
+     - low
+     - None needed. The interface specification states both as drops that
+       do not occur at 1,024, and coverage and mutants of the derivative
+       are read with that in mind.
+     - coverage and mutants of the derivative's configuration
+   * - D4
+     - A mutant that holds the array's read-hit valid for row 23 survives at
+       1,024. At 768 row 23 is the last row, where the read row rests between
+       rounds, so ordinary traffic shows it. At 1,024 it is a middle row, and
+       the testbench's reset offsets were fixed cycle counts chosen for
+       96-cycle rounds.
+     - low
+     - The derivative's testbench scales its reset offsets with the round
+       length and adds a core reset while the packer reads a middle row,
+       followed by a round that must arrive full.
+     - ``midreset`` on the derivative, and sign-off's mutants check

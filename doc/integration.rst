@@ -57,6 +57,50 @@ The figures in the rest of these notes are those of run ``release-1.1``
 unless a table names run ``release-1.2``. The link figures of run
 ``release-1.2`` are in the section Link timing.
 
+Derivative at 1,024 stabilizers
+-------------------------------
+
+``corona_sag_1024`` is the same block at 1,024 stabilizers, for a chip that
+carries the full array of 4,096 in four blocks (Corona-SAG block plan,
+Derivative at N = 1,024). It is not signed off and not released: it has had
+its first full pass, and its closure and release follow. Its ports, pin
+order, pin sides and layers, clocks, modes, register map and targets are
+those of ``corona_sag``. What differs at the ports is the figures that follow
+from N (Corona-SAG interface specification, Sizes), the outline and the pin
+positions.
+
+Its views carry the cell name ``corona_sag_1024`` everywhere: the module of
+its netlists, the MACRO of its LEF, the cell and the libraries
+(``corona_sag_1024_SS``, ``_TT``, ``_FF``) of its Liberty abstracts, the top
+cell of its GDS, and the file names, so that a chip can hold both blocks.
+``make derivative_views`` writes them into
+``build/corona_sag_1024/layout/views/`` from the derivative's routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - corona_sag
+     - corona_sag_1024
+   * - Die
+     - 201.366 x 125.820 um
+     - 214.272 x 133.920 um
+   * - Core
+     - 199.206 x 123.660 um
+     - 212.112 x 131.760 um
+   * - South slot a pin group
+     - 18.306 um
+     - 19.479 um
+   * - Pitch of a lane's pins
+     - 0.912 um
+     - 1.008 um
+   * - North pins
+     - 118 at 1.344 um from x = 22.059 um
+     - 118 at 1.440 um from x = 22.896 um
+
+The rest of these notes describe ``corona_sag``. The derivative's first-pass
+figures are in its run record.
+
 Outline and pins
 ----------------
 

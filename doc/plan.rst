@@ -1457,11 +1457,21 @@ array needs 5,704.3 / 0.65 = 8,776 um2 from synthesis, a square of 93.7 um,
 or 9,525 um2 from its placed area of 6,191.4 um2, a square of 97.6 um, so it
 fits the depth either way.
 
-Placement (run d1024-place) gives the zones below, in bins of 10.8 um. The
-array's zone is 111 bins with 11,782.7 um2 free for cells, and its densest
-bin holds 68.8%. The 65% limit holds for the zone's mean, as at N = 768.
-The packer's cells lie in bins that other units own, so it has no zone of its
-own.
+Each lane's capture flops, FIFO and clock mux are held to the lane's column
+of the south band during global placement: the slot of its pin group, 19.479
+um wide, from the core's south edge to 30 um up, just above the upper map
+SRAMs' halo. Without the columns the larger array drew the FIFOs and capture
+flops of four lanes up to 90 um east of their pins, and rx3's capture clock
+missed 200 ps (runs, derivative record). The columns are dropped before
+detailed placement, since the detailed placer keeps every other cell, port
+and clock buffers too, out of a region. The lookups, the array and the rest
+are placed freely. The setting is ``lane_band``, 0 in release 1.1's settings.
+
+Placement of the first pass (run d1024-first-pass) gives the zones below, in
+bins of 10.8 um. The array's zone is 111 bins with 11,914.6 um2 free for
+cells, and its densest bin holds 67.4%. The 65% limit holds for the zone's
+mean, as at N = 768. The capture flops and the packer lie in bins that other
+units own, so they have no zone of their own.
 
 .. list-table::
    :header-rows: 1
@@ -1471,22 +1481,19 @@ own.
      - Placed zone density
    * - stabilizer_array
      - 5,704.3
-     - 58.4%
+     - 56.9%
    * - map_lookup (8, SRAMs included)
      - 2,051.8
-     - 47.4%
-   * - rx_fifo (8)
-     - 1,077.8
-     - 47.3%
+     - 51.5%
+   * - rx_fifo (8, with rx_capture)
+     - 1,238.3
+     - 43.8%
    * - round_window
      - 608.3
-     - 47.1%
-   * - rx_capture (8)
-     - 160.5
-     - 22.3%
+     - 48.6%
    * - reg_block
      - 139.0
-     - 56.1%
+     - 54.5%
 
 The south edge is cut into 11 slots of 19.479 um, one a pin group, with
 1.008 um (21 M5 tracks) between the pins of a group. The 118 north pins are
@@ -1495,27 +1502,33 @@ The south edge is cut into 11 slots of 19.479 um, one a pin group, with
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
 
-The targets are those under Clock trees, because none follows from N. The die
-is 12.9 um wider and 8.1 um deeper than at N = 768, which lengthens the tx
-branch from the north edge to the south-east corner, and the first clock tree
-of the derivative is held to the same limits. d1024-place used ideal clocks,
-so its figures include no clock tree.
+The structure is that under Clock trees, because none of it follows from N:
+the early tx branch, the capture flops on the first buffer after each lane's
+clock mux, and the SRAMs balanced with the registers. The flow holds the
+derivative's trees to the limits that it holds release 1.1's to, at SS: the
+tx branch at most 275 ps, every core_clk sink at most 340 ps (10 ps under the
+specification's 350) with at most 80 ps of skew, tx_fclk at its pin under
+420 ps, the capture flops at most 200 ps and every lane sink at most 350 ps.
+The die is 12.9 um wider and 8.1 um deeper than at N = 768, which lengthens
+the tx branch from the north edge to the south-east corner. The figures of
+the first pass are in its run record.
 
 Scatter timing
 ~~~~~~~~~~~~~~
 
 The scatter from the eight registered lookup results into the 4,096 buffer
 flops stays one cycle, and no stage is added, because the latency budget is
-the decoder's reaction time and keeps its four spare cycles. At SS with ideal
-clocks, d1024-place meets setup with 75.8 ps of slack and no failing
-endpoint, and hold with 7.2 ps. The worst path is the scatter, 12 cells from
-g_lane[4].u_map_lookup.write_index[2] to
-u_stabilizer_array.slot_entry[0][17][4][0]. At N = 768 the same path had
-108 ps (run place-768-rowread). The received-tone map path, the worst of
-d1024-synth, has 99.8 ps.
+the decoder's reaction time and keeps its four spare cycles. The scatter is
+closed by placement and buffering. With the lanes free (run d1024-free) the
+scatter was the worst path at placement, at 75.8 ps with ideal clocks. With
+the lane columns the lookups sit at the array's south side, no scatter path
+has less than 150 ps at placement, and the worst is the array read from the
+packer at 49.1 ps. On the routed layout of d1024-first-pass the scatter has
+56.4 ps at SS and the array read 52.9 ps (``make thin_paths``), against
+62.7 ps and 94.3 ps on release 1.2's layout.
 
-The scatter is closed by placement and buffering first. If the routed layout
-misses it, part of the decode moves ahead of the result register, which keeps
+Should a later change make the scatter miss, part of the decode moves ahead
+of the result register, which keeps
 the cycle count. That fallback registers only the row selects or predecoded
 groups of the index, and its flops must fit the scan budget. The row selects
 alone, 32 a lane in place of five index bits, add 8 x (32 - 5) = 216 flops.
@@ -1526,7 +1539,7 @@ Scan budget
 ~~~~~~~~~~~
 
 The scan ports stay at 16 chains of at most 800 flops, 12,800 positions.
-d1024-place stitches 12,428 scan flops, 776 or 777 a chain. The other 60 of
+d1024-first-pass stitches 12,428 scan flops, 776 or 777 a chain. The other 60 of
 the 12,488 registers are reset synchronizer stages, which are cleared
 asynchronously and stay off the chains. That leaves 372 positions, and every
 later change counts its flops against them before it is made.
