@@ -575,19 +575,31 @@ foreach inst [$block getInsts] {
     lappend loads [concat [center $inst] [list $enable]]
   }
 }
-# the port net keeps its own inputs beside the tree's top level, which count toward its fanout
+# the port net keeps its own inputs beside the tree's top level. where they would take the top past the fanout
+# limit, they join the tree's loads instead, since a level more would leave one buffer driving the whole core on
+# a net that the repairs may not touch
 set tree_inputs [dict create]
 foreach load $loads {
   dict set tree_inputs [lindex $load 2] 1
 }
-set port_inputs 0
+set port_inputs {}
 foreach iterm [[port_net scan_en] getITerms] {
   if {[$iterm isInputSignal] && ![dict exists $tree_inputs $iterm]} {
-    incr port_inputs
+    lappend port_inputs $iterm
+  }
+}
+set top [llength $loads]
+while {$top > $scan_en_fanout} {
+  set top [expr {($top + $scan_en_fanout - 1) / $scan_en_fanout}]
+}
+if {$top + [llength $port_inputs] > $scan_en_fanout} {
+  foreach iterm $port_inputs {
+    $iterm disconnect
+    lappend loads [concat [center [$iterm getInst]] [list $iterm]]
   }
 }
 set level 0
-while {[llength $loads] + $port_inputs > $scan_en_fanout} {
+while {[llength $loads] > $scan_en_fanout} {
   set next {}
   set index 0
   set clusters [expr {([llength $loads] + $scan_en_fanout - 1) / $scan_en_fanout}]

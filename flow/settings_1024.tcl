@@ -9,3 +9,8 @@ set core_sites 3928
 # the lanes' capture flops and fifos strayed east with the larger array, so each is held to its column below the
 # upper map srams' halo
 set lane_band 30.0
+
+# routing
+# one vertical gcell edge of the array's east half, at (144.8, 75.8) um, overflowed by a track of 22, with 28.5% of
+# the routing resources used over the die, so the vertical layers keep back 0.03 less than release 1.1's
+set routing_adjustments {M2 0.2 M3 0.15 M4 0.1 M5 0.12 M6 0.1 M7 0.12}
