@@ -455,9 +455,13 @@ plan found D1 to D4.
        own input. At 1,024 the tree's top had 24 buffers, 25 loads on the
        port net against the fanout limit of 24.
      - low
-     - The tree counts the port's own inputs, so the derivative's tree has
-       one more level. Release 1.1's layout is unchanged.
-     - the floorplan check's scan enable tree item on the derivative
+     - Where the tree's top and the port's own inputs would exceed the
+       limit, those inputs join the tree's loads, so the port drives 24
+       buffers at 1,024. A level more, tried first, left one buffer driving
+       24 others across the core on a net that the repairs leave alone, and
+       its slew failed sign-off. Release 1.1's layout is unchanged.
+     - the floorplan check's scan enable tree item and sign-off's
+       electrical check on the derivative
    * - D3
      - At 1,024 the tone field is full and the stabilizer index covers every
        value, so the map lookup's stray-tone drop and its check of an index

@@ -298,3 +298,53 @@ unless noted. Records give the cause and fix of each.
      - 0
      - 9,539 (cells)
      - release 1.2
+   * - d1024-synth
+     - synthesis of the derivative at 1,024
+     - -80.4, ideal clocks, no wire load
+     - -13,835
+     - not read
+     - n/a
+     - n/a
+     - 12,691
+     - derivative at 1,024
+   * - d1024-free
+     - derivative to GDS; flow's lane targets FAIL (rx3 capture clock
+       205.0 ps, rx3 pin hold -14.7 ps)
+     - +65.0
+     - 0
+     - -14.7 (rx3 pins, SS)
+     - 0
+     - 0
+     - not read
+     - derivative at 1,024
+   * - d1024-regions
+     - derivative to GDS; flow's lane targets FAIL (rx6 capture clock
+       206.3 ps)
+     - +63.0
+     - 0
+     - +2.5 (rx6 pins, SS)
+     - 0
+     - 0
+     - not read
+     - derivative at 1,024
+   * - d1024-columns
+     - derivative to GDS, flow targets met; whole sign-off 28 checks PASS,
+       record FAIL (no row yet); floorplan check FAIL (scan_en net of 25)
+     - +57.3 (flow), +69.4 (sign-off)
+     - 0
+     - +6.2 (shift, FF)
+     - 0
+     - 0
+     - 11,442 (cells)
+     - derivative at 1,024
+   * - d1024-scan-level
+     - make signoff, release 1.1 and 1.2 PASS; derivative's sign-off
+       electrical FAIL (scan_en level-2 slew 0.76 ns), then killed for
+       memory
+     - +57.3 (flow)
+     - 0
+     - +6.7 (shift, FF, flow)
+     - 0
+     - 0
+     - not read
+     - derivative at 1,024
