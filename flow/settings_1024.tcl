@@ -10,6 +10,14 @@ set core_sites 3928
 # upper map srams' halo
 set lane_band 30.0
 
+# clock
+# the larger array puts the register tree's mean about 10 ps later than at 768, and after two added stages the tx
+# flops still arrived 27.4 ps before it on placement estimates, 45.0 ps at sign-off against its 44.4. a third
+# stage may be added. the divider, inverter and port buffer take 124 ps at SS on the derivative, so a branch of
+# 290 ps keeps tx_fclk at its pin under 420 ps.
+set tx_branch_extra_stages 3
+set tx_branch_limit 290
+
 # routing
 # one vertical gcell edge of the array's east half, at (144.8, 75.8) um, overflowed by a track of 22, with 28.5% of
 # the routing resources used over the die, so the vertical layers keep back 0.03 less than release 1.1's
