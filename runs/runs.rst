@@ -348,3 +348,24 @@ unless noted. Records give the cause and fix of each.
      - 0
      - not read
      - derivative at 1,024
+   * - d1024-make
+     - make signoff from a clean checkout: release 1.1 and 1.2 PASS; the
+       derivative's sign-off FAIL (clocks port skew 45.0 ps against 44.4,
+       power and ir on the workload's 4 ns reg_clk)
+     - +57.6 (1.2), derivative not read
+     - 0
+     - +6.8 (1.2, shift, FF)
+     - 0
+     - 0
+     - 9,539 (1.2, cells)
+     - derivative at 1,024
+   * - d1024-first-pass
+     - derivative to GDS from a clean checkout, SIGNOFF PASS (28 checks),
+       every flow target and own check passed
+     - +107.2
+     - 0
+     - +3.9 (shift, FF)
+     - 0
+     - 0
+     - 11,400 (cells)
+     - derivative at 1,024
