@@ -22,7 +22,7 @@ The derivative at 1,024 stabilizers was reviewed in the same way against the
 plan's section Derivative at N = 1,024. The widths, counters, address maps,
 timer resets and bounds that follow from N were worked at 1,024 and hold. The
 review found DR11 to DR15. Working the derivative's first pass through the
-plan found D1 to D4.
+plan found D1 to D5.
 
 .. list-table::
    :header-rows: 1
@@ -393,12 +393,14 @@ plan found D1 to D4.
        cycles of a larger design, 44 to 48 s, over the 40 s under which
        sign-off asks all runs together to stay.
      - medium
-     - The runs are timed at 1,024 before RTL freeze (45.5 to 49 s). Map
-       writes over the register port take about 20 s of that, and round
-       counts alone save under 3 s, so the derivative's workload also writes
-       its maps at the 4 ns reg_clk of the other runs and returns to 20 ns
-       for its traffic and measured accesses. midreset checks three rounds
-       after each lane restart instead of six. No case is dropped.
+     - The runs are timed at 1,024 before RTL freeze (45.5 to 49 s at a
+       load of 7 to 15). Map writes over the register port take about 20 s
+       of that, and round counts alone save under 3 s: midreset now checks
+       three rounds after each lane restart instead of six. Writing the
+       workload's maps at a 4 ns reg_clk saved 5 s but is refused by
+       sign-off's power check, which takes that run's activity at the
+       20 ns reg_clk, so it was taken back. The 40 s is not met (see the
+       run record). No case is dropped.
      - sign-off's bench check of the derivative, with the measured time in
        the derivative's run record
    * - DR12
@@ -483,3 +485,14 @@ plan found D1 to D4.
        length and adds a core reset while the packer reads a middle row,
        followed by a round that must arrive full.
      - ``midreset`` on the derivative, and sign-off's mutants check
+   * - D5
+     - The larger array puts core_clk's register tree about 10 ps later on
+       average than at 768. With the two stages that the tx branch may add,
+       the tx beat flops arrived 45.0 ps before the mean at SS, over the
+       44.4 ps (5% of the period) that sign-off allows a port register.
+     - medium
+     - The derivative's tx branch may add a third stage, and its limit is
+       290 ps, since the divider, inverter and port buffer take 124 ps and
+       tx_fclk must stay under 420 ps at its pin.
+     - sign-off's clocks check (port skew) and the flow's tx_fclk target on
+       the derivative

@@ -1506,12 +1506,15 @@ The structure is that under Clock trees, because none of it follows from N:
 the early tx branch, the capture flops on the first buffer after each lane's
 clock mux, and the SRAMs balanced with the registers. The flow holds the
 derivative's trees to the limits that it holds release 1.1's to, at SS: the
-tx branch at most 275 ps, every core_clk sink at most 340 ps (10 ps under the
+tx branch at most 290 ps (275 ps at 768), every core_clk sink at most 340 ps (10 ps under the
 specification's 350) with at most 80 ps of skew, tx_fclk at its pin under
 420 ps, the capture flops at most 200 ps and every lane sink at most 350 ps.
-The die is 12.9 um wider and 8.1 um deeper than at N = 768, which lengthens
-the tx branch from the north edge to the south-east corner. The figures of
-the first pass are in its run record.
+The die is 12.9 um wider and 8.1 um deeper than at N = 768, and the
+register tree's mean arrives about 10 ps later, so the tx branch may add
+three stages instead of two to keep the tx beat flops within 5% of the period
+of that mean. The divider, inverter and port buffer take 124 ps at SS, so a
+branch of 290 ps keeps tx_fclk under 420 ps at its pin. The figures of the
+first pass are in its run record.
 
 Scatter timing
 ~~~~~~~~~~~~~~
@@ -1524,7 +1527,7 @@ scatter was the worst path at placement, at 75.8 ps with ideal clocks. With
 the lane columns the lookups sit at the array's south side, no scatter path
 has less than 150 ps at placement, and the worst is the array read from the
 packer at 49.1 ps. On the routed layout of d1024-first-pass the scatter has
-56.4 ps at SS and the array read 52.9 ps (``make thin_paths``), against
+94.5 ps at SS and the array read 100.3 ps (``make thin_paths``), against
 62.7 ps and 94.3 ps on release 1.2's layout.
 
 Should a later change make the scatter miss, part of the decode moves ahead
