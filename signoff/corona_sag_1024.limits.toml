@@ -98,3 +98,9 @@ max = 3
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+# frozen outline at RTL freeze, N = 1,024: a 214.272 by 133.920 um die, south edge 1.6 times the depth,
+# at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28695.4
