@@ -82,6 +82,12 @@ Before and after
 
 Both columns are sign-off figures of the workload activity at TT for power,
 and of the slow (SS) or fast (FF) corner for timing, in mW, ps and um2.
+The shift setup figure of release-1.1 is sign-off's
+``setup_slack_shift_SS_ns`` of the clean run of release 1.2 (run
+``release-1.2``), which rebuilt release 1.1 with a byte-identical DEF. The
+flow's own report of that layout (``timing_shift_slow.txt``) gives +477.9 ps.
+An earlier version of this table gave +557.1 ps, which no report of the
+release layout holds.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +133,7 @@ and of the slow (SS) or fast (FF) corner for timing, in mW, ps and um2.
      - 383.8
    * - Setup WNS, func SS and shift SS
      - +48.0, +561.0
-     - +57.8, +557.1
+     - +57.8, +480.4
    * - Hold WNS, func SS and FF
      - +39.7, +16.7
      - +24.7, +12.9

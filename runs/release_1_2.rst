@@ -156,7 +156,12 @@ Before and after
 ----------------
 
 Sign-off figures, power on the workload at TT, timing at SS or FF, in mW,
-ps and um2. The three thinnest margins of release 1.1 come first.
+ps and um2. The three thinnest margins of release 1.1 come first. The shift
+setup figures are sign-off's ``setup_slack_shift_SS_ns`` of run
+``release-1.2`` for each configuration; the flow's own reports
+(``timing_shift_slow.txt``) give +477.9 and +477.7 ps. An earlier version of
+this table gave +557.1 and +557.0 ps, which no report of the release layouts
+holds.
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +191,8 @@ ps and um2. The three thinnest margins of release 1.1 come first.
      - 9,531.6
      - 9,539.2
    * - Setup WNS, func SS and shift SS
-     - +57.8, +557.1
-     - +57.6, +557.0
+     - +57.8, +480.4
+     - +57.6, +480.3
    * - Hold WNS, func SS and FF
      - +24.7, +12.9
      - +24.7, +12.9
