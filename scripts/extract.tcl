@@ -21,6 +21,19 @@ if {$routed == 0} {
 }
 puts "$routed routed signal nets"
 
+# the technology lef gives the cuts no resistance, so each takes the platform's value, in ohms per cut
+set rc_file [open $platform/setRC.tcl]
+set cuts 0
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kilo_ohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilo_ohms * 1000.0}]
+    incr cuts
+  }
+}
+close $rc_file
+if {$cuts == 0} {
+  error "no cut resistance in $platform/setRC.tcl"
+}
 # ASAP7 has one set of extraction rules, which serves both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
