@@ -18,7 +18,7 @@ DERIVATIVE_SIGNOFF_OUT = build/signoff/$(DERIVATIVE)
 
 .PHONY: derivative derivative_sources derivative_synth derivative_place derivative_layout derivative_views \
     derivative_equivalence derivative_seq_equivalence derivative_early derivative_check_floorplan derivative_checks \
-    derivative_signoff signoff-ci-derivative
+    derivative_signoff signoff-ci-derivative derivative_mutant_proofs derivative_bad_inputs
 
 ifeq ($(ECO_SUBMAKE)$(DERIVATIVE_SUBMAKE),)
 
@@ -47,7 +47,7 @@ derivative_make = $(MAKE) --no-print-directory DERIVATIVE_SUBMAKE=1 TOP=$(DERIVA
     CHECKS_DIR=$(DERIVATIVE_CHECKS_DIR) CHECKS_DEF=$(DERIVATIVE_LAYOUT_DIR)/$(DERIVATIVE).final.def \
     CHECKS_NETLIST=$(DERIVATIVE_LAYOUT_DIR)/$(DERIVATIVE).final.v CHECKS_GDS=$(DERIVATIVE_LAYOUT_DIR)/$(DERIVATIVE).gds \
     EQUIV_DIR=$(shell realpath -m $(DERIVATIVE_DIR)/equivalence) SEQ_EQUIV_DIR=$(DERIVATIVE_DIR)/seq_equivalence \
-    SIGNOFF_OUT=$(DERIVATIVE_SIGNOFF_OUT) SIGNOFF_CI_OUT=build/signoff-ci-derivative
+    SIGNOFF_OUT=$(DERIVATIVE_SIGNOFF_OUT) SIGNOFF_CI_OUT=build/signoff-ci-derivative PROOF_RTL_DIR=$(DERIVATIVE_SRC)/rtl
 
 derivative_sources: $(DERIVATIVE_DESIGN)
 
@@ -76,11 +76,19 @@ derivative_check_floorplan: $(DERIVATIVE_DESIGN)
 derivative_views: $(DERIVATIVE_DESIGN)
 	$(derivative_make) views
 
+# the mutant proofs on the derivative's rtl, and each own check on a damaged copy of the derivative's inputs
+derivative_mutant_proofs: $(DERIVATIVE_DESIGN)
+	$(derivative_make) check_mutant_proofs
+
+derivative_bad_inputs: $(DERIVATIVE_DESIGN)
+	$(derivative_make) -k check_bad_inputs
+
 # the flow's timing targets and the project's own checks on the derivative's routed layout
 derivative_checks: $(DERIVATIVE_DESIGN)
 	$(derivative_make) -k -j 3 final checks hold_census
 
-# the derivative alone, to gds, with its sign-off and every own check, all run even where one fails
+# the derivative alone, to gds, with its sign-off, every own check and its hand-off views, all run even where one
+# fails
 derivative_signoff: $(DERIVATIVE_DESIGN)
 	$(derivative_make) gds
 	@mkdir -p $(DERIVATIVE_CHECKS_DIR)
@@ -88,7 +96,7 @@ derivative_signoff: $(DERIVATIVE_DESIGN)
 	signoff run $(DERIVATIVE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(DERIVATIVE_SIGNOFF_OUT) \
 	    | tee $(DERIVATIVE_CHECKS_DIR)/signoff.log; \
 	tail -n 1 $(DERIVATIVE_CHECKS_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(derivative_make) -k -j 3 final checks hold_census thin_paths || status=1; \
+	$(derivative_make) -k -j 3 final checks hold_census thin_paths views check_mutant_proofs || status=1; \
 	$(derivative_make) -k seq_equivalence || status=1; \
 	$(derivative_make) -k equivalence || status=1; \
 	exit $$status

@@ -12,11 +12,12 @@ VIEWS_SUPPLY_NETLIST = $(VIEWS_DIR)/$(TOP).supply.v
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).spef)
 VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP).$(mode).$(corner).sdc))
 VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib)
+VIEWS_LINK_REPORT = $(VIEWS_DIR)/$(TOP).link_report.txt
 
 .PHONY: views check_views_bad_input
 
 views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SUPPLY_NETLIST) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_LIBS) \
-    $(VIEWS_DIR)/lef_check.txt $(VIEWS_DIR)/comparison.txt
+    $(VIEWS_LINK_REPORT) $(VIEWS_DIR)/lef_check.txt $(VIEWS_DIR)/comparison.txt
 
 # the constraints of each session and the flat figures stay for the reader and the damaged-input checks
 .SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/work/timing.flat.$(corner).tsv \
@@ -39,6 +40,11 @@ $(VIEWS_GDS): $(LAYOUT_GDS)
 	ln $< $@ 2>/dev/null || cp $< $@
 
 $(VIEWS_NETLIST): $(LAYOUT_FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the per-lane inbound skew and outbound pin timing at SS and FF
+$(VIEWS_LINK_REPORT): $(CHECKS_DIR)/link_report.txt
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -34,8 +34,8 @@ INSERTION_REPORTS = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock_inser
 # release 1.1 and the eco of release 1.2, each to gds, then both sign-off configurations, the flow's timing targets
 # and the project's own checks on both layouts, the hand-off views of the eco layout, and the sequential equivalence
 # of the placed and eco netlists, then the derivative at 1,024 to gds with its sign-off, timing targets, own checks,
-# floorplan check and sequential equivalence. all of them run even where one fails, and only SIGNOFF PASS of the
-# three and every other target passing let this pass.
+# hand-off views and sequential equivalence, and the mutant proofs of both levels. all of them run even where one
+# fails, and only SIGNOFF PASS of the three and every other target passing let this pass.
 signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_DESIGN) \
     $(DERIVATIVE_DESIGN)
 	@mkdir -p $(CHECKS_DIR) $(ECO_CHECKS_DIR)
@@ -45,7 +45,7 @@ signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS) $(ECO_SYNTH_NETLIST) $(ECO
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) \
 	    | tee $(ECO_CHECKS_DIR)/signoff.log; \
 	tail -n 1 $(ECO_CHECKS_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(MAKE) -k -j 3 timing checks hold_census thin_paths || status=1; \
+	$(MAKE) -k -j 3 timing checks hold_census thin_paths check_mutant_proofs || status=1; \
 	$(MAKE) -k eco_checks || status=1; \
 	$(MAKE) -k seq_equivalence eco_seq_equivalence || status=1; \
 	$(MAKE) -k derivative_signoff || status=1; \
@@ -328,26 +328,29 @@ hold_census_bad_input: $(CHECKS_DEF)
 # a surviving mutant that changes no output is proved so by a miter of the RTL and the mutated copy, with every input
 # free from a zero start. mutant_history_address latches the history address at payload index 01 instead of 11, and
 # mutant_map_read loads the map read data in every cycle instead of only while map_pending is high, and is proved at
-# the ports of map_lookup. both copies are clock gated, and their gates are modelled as latches.
+# the ports of map_lookup. both copies are clock gated, and their gates are modelled as latches. each level proves
+# its own rtl at the stabilizer count of its top.
 PROOF_DIR = $(CHECKS_DIR)/proofs
-HISTORY_PROOF_SOURCES = tb/proofs/icg_model.sv rtl/clock_gate.sv rtl/sync_bits.sv rtl/event_packer.sv \
+PROOF_RTL_DIR ?= rtl
+PROOF_STABILIZERS = $(shell sed -n 's/^ *parameter int STABILIZERS = \([0-9][0-9]*\)$$/\1/p' $(PROOF_RTL_DIR)/$(TOP).sv)
+HISTORY_PROOF_SOURCES = tb/proofs/icg_model.sv $(addprefix $(PROOF_RTL_DIR)/,clock_gate.sv sync_bits.sv event_packer.sv) \
     $(PROOF_DIR)/event_packer_mutant.sv tb/proofs/mutant_history_address.sv
-MAP_PROOF_SOURCES = tb/proofs/icg_model.sv rtl/clock_gate.sv rtl/map_sram.sv sim/fakeram7_64x28.sv rtl/map_lookup.sv \
-    $(PROOF_DIR)/map_lookup_mutant.sv tb/proofs/mutant_map_read.sv
+MAP_PROOF_SOURCES = tb/proofs/icg_model.sv $(addprefix $(PROOF_RTL_DIR)/,clock_gate.sv map_sram.sv) sim/fakeram7_64x28.sv \
+    $(PROOF_RTL_DIR)/map_lookup.sv $(PROOF_DIR)/map_lookup_mutant.sv tb/proofs/mutant_map_read.sv
 
 .PHONY: check_mutant_proofs check_mutant_proofs_bad_input
 check_mutant_proofs: $(PROOF_DIR)/mutant_history_address.txt $(PROOF_DIR)/mutant_map_read.txt
 check_bad_inputs: check_mutant_proofs_bad_input
 
 # each copy is written aside first, since an unchanged copy left behind would make the next proof pass
-$(PROOF_DIR)/event_packer_mutant.sv: rtl/event_packer.sv
+$(PROOF_DIR)/event_packer_mutant.sv: $(PROOF_RTL_DIR)/event_packer.sv
 	@mkdir -p $(@D)
 	awk '/payload_index\[1:0\] == 2.b11\)\) begin/ { changed += sub(/2.b11/, "2'"'"'b01") } \
 	    { sub(/^module event_packer/, "module event_packer_mutant"); print } END { exit changed != 1 }' $< > $@.run
 	mv $@.run $@
 
 # the enable of the map_rdata clock gate tied high
-$(PROOF_DIR)/map_lookup_mutant.sv: rtl/map_lookup.sv
+$(PROOF_DIR)/map_lookup_mutant.sv: $(PROOF_RTL_DIR)/map_lookup.sv
 	@mkdir -p $(@D)
 	awk '/^ +clock_gate u_map_read_gate \($$/ { gate = 1 } \
 	    gate && /^ +\.enable +\(map_pending\),$$/ { changed += sub(/map_pending/, "1'"'"'b1") } \
@@ -359,8 +362,9 @@ $(PROOF_DIR)/map_lookup_mutant.sv: rtl/map_lookup.sv
 # the clock gates hold a latch, so every clock edge and latch is modelled and the clock is a free input
 define mutant_proof
 @mkdir -p $(PROOF_DIR)
+test -n "$(PROOF_STABILIZERS)"
 printf '%s\n' '[options]' 'mode prove' 'multiclock on' '[engines]' 'abc pdr' '[script]' \
-    'read_slang -D FORMAL $(2) $(notdir $(4)) --top $(3)' \
+    'read_slang -D FORMAL $(2) -G STABILIZERS=$(PROOF_STABILIZERS) $(notdir $(4)) --top $(3)' \
     'prep -top $(3)' 'memory_map' 'opt_clean' 'async2sync' 'setundef -zero -init' '[files]' $(abspath $(4)) \
     > $(PROOF_DIR)/$(1).sby
 cd $(PROOF_DIR) && timeout 600 sby -f $(1).sby > $(1).log 2>&1; true

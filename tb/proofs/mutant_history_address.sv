@@ -1,4 +1,6 @@
-module mutant_history_address (
+module mutant_history_address #(
+  parameter int STABILIZERS = 768
+) (
   input  logic         clock,
   input  logic         reset_n,
   input  logic         xoff,
@@ -18,11 +20,11 @@ module mutant_history_address (
 
   // scan_en is held low, as the sign-off holds it for simulation and mutants, because the scan chains come only
   // with the layout
-  event_packer u_o (.clock, .reset_n, .scan_en(1'b0), .xoff, .close_valid, .close_slot, .close_count, .close_mask,
+  event_packer #(.STABILIZERS(STABILIZERS)) u_o (.clock, .reset_n, .scan_en(1'b0), .xoff, .close_valid, .close_slot, .close_count, .close_mask,
     .send_start(send_start_o), .send_done(send_done_o), .read_valid(read_valid_o), .read_slot(read_slot_o),
     .read_row(read_row_o), .row_event, .row_leak, .flit_valid(flit_valid_o), .flit(flit_o),
     .hist_write(hist_write_o), .hist_sram(hist_sram_o), .hist_addr(hist_addr_o), .hist_data(hist_data_o));
-  event_packer_mutant u_m (.clock, .reset_n, .scan_en(1'b0), .xoff, .close_valid, .close_slot, .close_count,
+  event_packer_mutant #(.STABILIZERS(STABILIZERS)) u_m (.clock, .reset_n, .scan_en(1'b0), .xoff, .close_valid, .close_slot, .close_count,
     .close_mask, .send_start(send_start_m), .send_done(send_done_m), .read_valid(read_valid_m),
     .read_slot(read_slot_m), .read_row(read_row_m), .row_event, .row_leak, .flit_valid(flit_valid_m), .flit(flit_m),
     .hist_write(hist_write_m), .hist_sram(hist_sram_m), .hist_addr(hist_addr_m), .hist_data(hist_data_m));

@@ -1,4 +1,6 @@
-module mutant_map_read (
+module mutant_map_read #(
+  parameter int STABILIZERS = 768
+) (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        rec_valid,
@@ -26,14 +28,14 @@ module mutant_map_read (
 
   // scan_en is held low, as the sign-off holds it for simulation and mutants, because the scan chains come only
   // with the layout
-  map_lookup u_o (.clock, .reset_n, .scan_en(1'b0), .rec_valid, .rec_data, .lane_enable, .type_enable, .round_tag,
+  map_lookup #(.STABILIZERS(STABILIZERS)) u_o (.clock, .reset_n, .scan_en(1'b0), .rec_valid, .rec_data, .lane_enable, .type_enable, .round_tag,
     .slot_open, .slot_lane_enable, .slot_clear, .map_valid, .map_write, .map_address, .map_wdata,
     .map_rdata(map_rdata_o), .map_done(map_done_o), .count_valid(count_valid_o), .count_slot(count_slot_o),
     .count_feedline(count_feedline_o), .count_error(count_error_o), .far_valid(far_valid_o), .far_tag(far_tag_o),
     .drop_parity(drop_parity_o), .drop_stray(drop_stray_o), .drop_overrun(drop_overrun_o), .drop_next(drop_next_o),
     .drop_late(drop_late_o), .drop_duplicate(drop_duplicate_o), .write_valid(write_valid_o),
     .write_slot(write_slot_o), .write_index(write_index_o), .write_code(write_code_o));
-  map_lookup_mutant u_m (.clock, .reset_n, .scan_en(1'b0), .rec_valid, .rec_data, .lane_enable, .type_enable,
+  map_lookup_mutant #(.STABILIZERS(STABILIZERS)) u_m (.clock, .reset_n, .scan_en(1'b0), .rec_valid, .rec_data, .lane_enable, .type_enable,
     .round_tag, .slot_open, .slot_lane_enable, .slot_clear, .map_valid, .map_write, .map_address, .map_wdata,
     .map_rdata(map_rdata_m), .map_done(map_done_m), .count_valid(count_valid_m), .count_slot(count_slot_m),
     .count_feedline(count_feedline_m), .count_error(count_error_m), .far_valid(far_valid_m), .far_tag(far_tag_m),
