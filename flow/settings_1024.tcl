@@ -22,3 +22,9 @@ set tx_branch_limit 290
 # one vertical gcell edge of the array's east half, at (144.8, 75.8) um, overflowed by a track of 22, with 28.5% of
 # the routing resources used over the die, so the vertical layers keep back 0.03 less than release 1.1's
 set routing_adjustments {M2 0.2 M3 0.15 M4 0.1 M5 0.12 M6 0.1 M7 0.12}
+
+# eco
+# with release 1.1's 3 ps the eco left shift hold at FF 3.5 ps over zero (sign-off +3.9 ps, scan_in[7] into
+# u_reg_port.read_hold[10], whose clock arrives 20 ps after the register that the input budget counts from). a
+# 10 ps target pads the scan paths under it, about 1,200 more hold buffers, and no functional path is that close.
+set eco_hold_margin 10
