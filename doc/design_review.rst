@@ -22,7 +22,8 @@ The derivative at 1,024 stabilizers was reviewed in the same way against the
 plan's section Derivative at N = 1,024. The widths, counters, address maps,
 timer resets and bounds that follow from N were worked at 1,024 and hold. The
 review found DR11 to DR15. Working the derivative's first pass through the
-plan found D1 to D5.
+plan found D1 to D5, and reading the thinnest figures of that pass against
+sign-off's reports found D6 and D7.
 
 .. list-table::
    :header-rows: 1
@@ -394,15 +395,21 @@ plan found D1 to D5.
        sign-off asks all runs together to stay.
      - medium
      - The runs are timed at 1,024 before RTL freeze (45.5 to 49 s at a
-       load of 7 to 15). Map writes over the register port take about 20 s
-       of that, and round counts alone save under 3 s: midreset now checks
+       load of 7 to 15). Round counts alone save under 3 s: midreset checks
        three rounds after each lane restart instead of six. Writing the
        workload's maps at a 4 ns reg_clk saved 5 s but is refused by
        sign-off's power check, which takes that run's activity at the
-       20 ns reg_clk, so it was taken back. The 40 s is not met (see the
-       run record). No case is dropped.
-     - sign-off's bench check of the derivative, with the measured time in
-       the derivative's run record
+       20 ns reg_clk, so it was taken back. A profile then showed the
+       bench's reference model taking a third to a half of the longest
+       runs. It now finds a round's counted records by a set instead of a
+       scan and counts each feedline's records in one pass, and outside the
+       workload idle lanes take their zero beat at the clock edge while the
+       maps are written, which leaves the pins unchanged. Every run's printed
+       output and the waveform at every port are the same as before. The
+       runs took 35.2 s against 52.1 s under the same load. No case or
+       check is dropped.
+     - sign-off's bench check of the derivative (no over-40 s note), with
+       the measured time in the release record
    * - DR12
      - CI takes 24 minutes for release 1.1 and the ECO. The derivative's
        bench with mutants and its flow through placement with equivalence and
@@ -496,3 +503,25 @@ plan found D1 to D5.
        tx_fclk must stay under 420 ps at its pin.
      - sign-off's clocks check (port skew) and the flow's tx_fclk target on
        the derivative
+   * - D6
+     - The project's extraction, which gives the own checks and the hand-off
+       SPEF their parasitics, left the cuts without resistance, because the
+       technology LEF gives none. On the derivative the own check read
+       tx_fclk at its pin at 405.3 ps where sign-off reads 411.5 ps, and the
+       flow, whose extraction takes the platform's values, 412.0 ps.
+     - medium
+     - The extraction takes each cut's resistance from the platform's RC
+       settings, as the flow does. The own check then reads 411.6 ps, and
+       release 1.1's tx_fclk 388.8 ps instead of 383.8 ps.
+     - ``make check_clock_insertion`` on both levels, against sign-off's
+       hold report of the tx pins
+   * - D7
+     - The derivative's shift hold at FF was +3.9 ps at sign-off, from
+       scan_in[7] into the register port's first chain flop, whose clock
+       arrives 20 ps after the register that the input budget counts from.
+       The ECO stage repairs hold to 3 ps, so any scan path that the tree
+       makes late by that much ends just above zero.
+     - low
+     - The derivative's ECO stage repairs hold to 10 ps. About 1,200 hold
+       buffers join the scan paths, and shift hold at FF rises to +12.2 ps.
+     - sign-off's slack check on the derivative

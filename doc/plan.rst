@@ -993,8 +993,8 @@ Clock trees
      - The tx dividers and beat flops hang on a dedicated branch taken right
        after the root buffer. Every other sink, the SRAMs included, is
        balanced to arrive within 80 ps above that branch.
-     - tx branch at most 265 ps, all sinks at most 315 ps, tx_fclk at the pins
-       under 420 ps
+     - tx branch at most 275 ps, all sinks at most 340 ps (10 ps under the
+       specification's 350 ps), tx_fclk at the pins under 420 ps
    * - rxI_fclk
      - Pin buffer, clock mux, then the capture flops on one buffer, with one
        more buffer in front of it so that they sit within 5% of the period
@@ -1011,9 +1011,9 @@ tx_fclk at the pin is the core_clk delay to the divider plus its
 clock-to-output, an inverter and the port buffer into the 8.2 fF load (a 3 fF
 PHY pin and 30 um of wire at 0.173 fF/um). The first estimate of that path was
 170 ps, which gave a branch of at most 235 ps. On the routed layout the path
-takes about 110 ps at SS, so the branch may take 265 ps and still leave tx_fclk
-10% under its 420 ps limit. The tx flops are also port registers of core_clk,
-which sign-off holds within 5% of the period (44.4 ps) of the mean arrival of
+takes about 110 ps at SS, so the branch may take 275 ps and still leave tx_fclk
+about 35 ps under its 420 ps limit. The tx flops are also port registers of
+core_clk, which sign-off holds within 5% of the period (44.4 ps) of the mean arrival of
 the core_clk registers. The tree builder sets that mean, so once the tree is
 built the branch is lengthened by up to two stages while its flops arrive more
 than 20 ps before the mean on placement estimates.
