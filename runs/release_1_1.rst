@@ -82,12 +82,14 @@ Before and after
 
 Both columns are sign-off figures of the workload activity at TT for power,
 and of the slow (SS) or fast (FF) corner for timing, in mW, ps and um2.
-The shift setup figure of release-1.1 is sign-off's
+The shift setup figure of release-1.1 is sign-off's figure
 ``setup_slack_shift_SS_ns`` of the clean run of release 1.2 (run
-``release-1.2``), which rebuilt release 1.1 with a byte-identical DEF. The
-flow's own report of that layout (``timing_shift_slow.txt``) gives +477.9 ps.
-An earlier version of this table gave +557.1 ps, which no report of the
-release layout holds.
+``release-1.2``), which rebuilt release 1.1 with a byte-identical DEF. It is
+the worse of the register setup and the recovery of the asynchronous resets,
+here the recovery. The flow's own report of that layout
+(``timing_shift_slow.txt``) gives +477.9 ps. An earlier version of this
+table gave +557.1 ps, which is sign-off's item ``setup/shift/SS`` alone, the
+register setup without the recovery check.
 
 .. list-table::
    :header-rows: 1

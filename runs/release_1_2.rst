@@ -157,11 +157,12 @@ Before and after
 
 Sign-off figures, power on the workload at TT, timing at SS or FF, in mW,
 ps and um2. The three thinnest margins of release 1.1 come first. The shift
-setup figures are sign-off's ``setup_slack_shift_SS_ns`` of run
-``release-1.2`` for each configuration; the flow's own reports
-(``timing_shift_slow.txt``) give +477.9 and +477.7 ps. An earlier version of
-this table gave +557.1 and +557.0 ps, which no report of the release layouts
-holds.
+setup figures are sign-off's figure ``setup_slack_shift_SS_ns`` of run
+``release-1.2`` for each configuration, the worse of the register setup and
+the recovery of the asynchronous resets, here the recovery. The flow's own
+reports (``timing_shift_slow.txt``) give +477.9 and +477.7 ps. An earlier
+version of this table gave +557.1 and +557.0 ps, which are sign-off's items
+``setup/shift/SS`` alone, the register setup without the recovery check.
 
 .. list-table::
    :header-rows: 1
