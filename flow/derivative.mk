@@ -81,7 +81,8 @@ derivative_mutant_proofs: $(DERIVATIVE_DESIGN)
 	$(derivative_make) check_mutant_proofs
 
 derivative_bad_inputs: $(DERIVATIVE_DESIGN)
-	$(derivative_make) -k check_bad_inputs
+	$(derivative_make) -k check_bad_inputs check_floorplan_bad_input check_endpoints_bad_input \
+	    check_scan_select_bad_input check_views_bad_input
 
 # the flow's timing targets and the project's own checks on the derivative's routed layout
 derivative_checks: $(DERIVATIVE_DESIGN)
