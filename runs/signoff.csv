@@ -24,21 +24,21 @@ corona_sag_1024,bench_lost_records,0
 corona_sag_1024,bench_round_in_cycles,128
 corona_sag_1024,bench_round_out_cycles,67
 corona_sag_1024,bench_stabilizers,1024
-corona_sag_1024,cell_area_um2,11400
+corona_sag_1024,cell_area_um2,11490.1
 corona_sag_1024,core_area_um2,27947.9
 corona_sag_1024,die_area_um2,28695.3
 corona_sag_1024,excepted_endpoints,26534
 corona_sag_1024,exceptions,21
-corona_sag_1024,hold_slack_ns,0.003902
+corona_sag_1024,hold_slack_ns,0.012196
 corona_sag_1024,max_delays_ns,2.1278
 corona_sag_1024,period_ns,0.8889
-corona_sag_1024,power_mw,52.7725
+corona_sag_1024,power_mw,52.8058
 corona_sag_1024,round_in_excess_cycles,0
 corona_sag_1024,round_out_excess_cycles,3
-corona_sag_1024,setup_slack_ns,0.078949
+corona_sag_1024,setup_slack_ns,0.078917
 corona_sag_1024,synth_cells,63145
 corona_sag_1024,timed_endpoints,53178
-corona_sag_1024,wire_length_um,684349
+corona_sag_1024,wire_length_um,684870
 corona_sag_eco,bench_latency_cycles,12
 corona_sag_eco,bench_lost_records,0
 corona_sag_eco,bench_round_in_cycles,96
