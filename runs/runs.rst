@@ -369,3 +369,35 @@ unless noted. Records give the cause and fix of each.
      - 0
      - 11,400 (cells)
      - derivative at 1,024
+   * - d1024-hold10
+     - derivative's ECO stage with a 10 ps hold target, sign-off's size,
+       placement, parasitics, slack, clocks, electrical and corners checks
+       passed (goals not judged without the bench)
+     - +107.1
+     - 0
+     - +12.2 (FF, both modes)
+     - 0
+     - 0
+     - 11,490 (cells)
+     - release 2.0
+   * - d1024-bench3
+     - derivative's bench in sign-off's bench check, before and after the
+       third attempt under the same load
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 2.0 (52.1 s to 35.2 s)
+   * - release-2.0
+     - make signoff from a clean checkout of d2cae63: SIGNOFF PASS on
+       corona_sag (28), corona_sag_eco (29) and corona_sag_1024 (28), every
+       own check on the three layouts; --release on the three
+     - +57.6 (768), +107.1 (1,024)
+     - 0
+     - +6.8 (768, shift FF), +12.2 (1,024, FF)
+     - 0
+     - 0
+     - 9,539 and 11,490 (cells)
+     - release 2.0
