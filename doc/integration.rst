@@ -8,10 +8,12 @@ its south edge. The readout chip's eight inbound lanes, the two lanes
 to the decoder and the decoder's xoff all land on that edge. The register
 port, clocks, resets and test pins are on the north edge.
 
-The block is signed off. Release 1.2 (run ``release-1.2``) rebuilt release
+The block is signed off. Release 2.0 (run ``release-2.0``) rebuilt release
 1.1 from a clean checkout to GDS, made the functional ECO of release 1.2 on its
-routed database, and both sign-offs ended SIGNOFF PASS. Release 1.1 (run
-``release-1.1``, commit b5bd2cb) is the layout that the ECO starts from.
+routed database, and built the derivative at 1,024 stabilizers, and the three
+sign-offs ended SIGNOFF PASS. Release 1.2's layouts are byte-identical to
+those of run ``release-1.2``. Release 1.1 (run ``release-1.1``, commit
+b5bd2cb) is the layout that the ECO starts from.
 
 The function and the rules at the pins are given in the Corona-SAG block plan
 and the Corona-SAG interface specification. Each figure below names the run
@@ -53,28 +55,92 @@ They compare with those of run ``release-1.1`` as follows.
        port's in the shift mode at TT and FF, since the register nearest the
        mean clock arrival is another one once the eight new sinks are in
 
+In release 2.0 the project's extraction gives each cut the platform's
+resistance, as sign-off's does (design review D6). The views of release 1.2
+are written from the same layout as in run ``release-1.2``, but the SPEF,
+the Liberty abstracts and the link report follow the new extraction. The
+link figures moved by up to 9 ps (section Link timing).
+
 The figures in the rest of these notes are those of run ``release-1.1``
-unless a table names run ``release-1.2``. The link figures of run
-``release-1.2`` are in the section Link timing.
+unless a table names another run. The link figures of the ECO layout are in
+the section Link timing.
 
 Derivative at 1,024 stabilizers
 -------------------------------
 
-``corona_sag_1024`` is the same block at 1,024 stabilizers, for a chip that
-carries the full array of 4,096 in four blocks (Corona-SAG block plan,
-Derivative at N = 1,024). It is not signed off and not released: it has had
-its first full pass, and its closure and release follow. Its ports, pin
-order, pin sides and layers, clocks, modes, register map and targets are
-those of ``corona_sag``. What differs at the ports is the figures that follow
-from N (Corona-SAG interface specification, Sizes), the outline and the pin
-positions.
+``corona_sag_1024`` is the same block at 1,024 stabilizers (Corona-SAG block
+plan, Derivative at N = 1,024). Release 2.0 holds both blocks:
+``corona_sag`` serves a chip whose quadrants carry 768 stabilizers each, and
+``corona_sag_1024`` a chip that carries the full array of 4,096 in four
+quadrants. A chip carries four copies of one of them. The derivative is
+signed off in run ``release-2.0`` (``make signoff`` from a clean checkout of
+commit d2cae63): SIGNOFF PASS with 28 checks, and 29 under ``signoff run
+--release`` with its record compared.
+
+Its function is that of release 1.2, STATUS.PARITY_LANE included. Its ports,
+pin order, pin sides, layers and sizes, clocks, modes, resets, register map
+and access rules are those of ``corona_sag``. What differs at the ports and
+registers follows from N and is given in the Corona-SAG interface
+specification, section Sizes: the ID register resets to 0xC05A0400 instead
+of 0xC05A0300, a round arrives in 128 core cycles at full rate and leaves in
+at most 67 (3 header and 64 payload flits), a feedline has 16 tones and every
+map word and every HISTORY address from 0x800 to 0xFFF is used, no tone is
+dropped as a stray, and the lane phase and xoff bounds grow with N/16 (S + X
+at most 57, and 54 after lost records, against 41 and 38).
+
+Derivative views
+~~~~~~~~~~~~~~~~
 
 Its views carry the cell name ``corona_sag_1024`` everywhere: the module of
 its netlists, the MACRO of its LEF, the cell and the libraries
 (``corona_sag_1024_SS``, ``_TT``, ``_FF``) of its Liberty abstracts, the top
-cell of its GDS, and the file names, so that a chip can hold both blocks.
-``make derivative_views`` writes them into
-``build/corona_sag_1024/layout/views/`` from the derivative's routed layout.
+cell of its GDS, and the file names, so that a design can hold both blocks.
+``make derivative_views`` (and ``make signoff``) writes them into
+``build/corona_sag_1024/layout/views/`` from the derivative's final layout,
+by the same scripts and with the same checks as those of release 1.2 (see
+Views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``corona_sag_1024.gds``, ``corona_sag_1024.lef``
+     - layout and abstract
+   * - ``corona_sag_1024.v``, ``corona_sag_1024.supply.v``
+     - final netlist without and with supply pins
+   * - ``corona_sag_1024.SS.spef``, ``.FF.spef``, ``.TT.spef``
+     - parasitics of the final layout, one extraction for every corner
+   * - ``corona_sag_1024.func.SS.sdc`` and the other five
+     - constraints of both modes at SS, FF and TT
+   * - ``corona_sag_1024.SS.lib``, ``.FF.lib``, ``.TT.lib``
+     - Liberty abstracts of the functional mode, each written in a session of
+       its own
+   * - ``corona_sag_1024.link_report.txt``
+     - inbound skew and pin window and outbound pin timing of each lane at SS
+       and FF
+   * - ``lef_check.txt``, ``comparison.txt``
+     - the abstract LEF against the final DEF, and each abstract against flat
+       timing
+
+In run ``release-2.0`` the abstract LEF matched the final DEF (301 pins, the
+outline, and every layer closed but for the pin notches), the written
+constraints of both modes gave every port the same slack as the project's at
+each corner, and each Liberty abstract was nowhere more than 2 ps optimistic
+against flat timing at SS, FF and TT. As for release 1.2, the abstracts read
+the tx pins pessimistic, by 30.6 ps at SS, 18.2 ps at FF and 22.9 ps at TT,
+because they get no common-path credit; flat timing is the reference there.
+``make derivative_bad_inputs`` shows each of these checks failing on a
+damaged view of the derivative.
+
+Derivative outline and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 214.272 by 133.920 um (28,695.3 um2) and the core 212.112 by
+131.760 um, 488 rows of 3,928 sites inside a 1.08 um margin. The south edge
+is 1.6 times the depth, as for ``corona_sag``. Every signal pin is on M5,
+0.024 um wide and 0.192 um deep, at the die edge, and the pins keep their
+order, sides and groups. The longer edges spread them further apart.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +154,7 @@ cell of its GDS, and the file names, so that a chip can hold both blocks.
    * - Core
      - 199.206 x 123.660 um
      - 212.112 x 131.760 um
-   * - South slot a pin group
+   * - South slot a pin group (11 slots)
      - 18.306 um
      - 19.479 um
    * - Pitch of a lane's pins
@@ -97,9 +163,60 @@ cell of its GDS, and the file names, so that a chip can hold both blocks.
    * - North pins
      - 118 at 1.344 um from x = 22.059 um
      - 118 at 1.440 um from x = 22.896 um
+   * - VDD stripes on M9, 1.6 um wide, 10.8 um apart
+     - 18, x = 9.08 to 192.68 um
+     - 19, x = 9.08 to 203.48 um
+   * - VSS stripes on M9
+     - 18, x = 6.48 to 190.08 um
+     - 20, x = 6.48 to 211.68 um
+   * - Stripe length
+     - y = 1.071 to 124.749 um
+     - y = 1.071 to 132.849 um
 
-The rest of these notes describe ``corona_sag``. The derivative's first-pass
-figures are in its run record.
+The exact pin positions are in the abstract LEF.
+
+Derivative power and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - corona_sag_1024, run ``release-2.0``
+   * - Power on the testbench workload, TT
+     - 52.8 mW (clock network 4.8, registers 3.4, logic 2.3, SRAMs 42.4)
+   * - Static drop, VDD
+     - 1.607% (11.3 mV), worst at the map SRAM of lane 0
+   * - Static drop, VSS
+     - 1.466% (10.3 mV), worst at the map SRAM of lane 0
+   * - core_clk insertion and skew, SS / FF
+     - 316.8 / 194.8 ps, skew 48.7 / 30.5 ps
+   * - rx_fclk insertion, SS / FF
+     - at most 192.1 / 107.2 ps, capture flops at most 150.3 / 77.5 ps
+   * - tx_fclk at its pin, SS / FF
+     - 411.8 / 227.7 ps
+   * - rx data-minus-clock spread, SS / FF
+     - at most 11.7 / 4.0 ps (rx2)
+   * - rx pin window slack at SS, setup and hold
+     - at least 206.3 ps (rx5) and 41.7 ps (rx7)
+   * - tx data and frame valid before and after a tx_fclk edge, SS
+     - 418.9 ps (tx0) and 375.2 ps (tx0)
+   * - tx data and frame valid before and after a tx_fclk edge, FF
+     - 408.9 ps (tx0) and 416.8 ps (tx1)
+
+The SRAMs take the same power as in ``corona_sag``, so the total hardly
+grows with N. The chip grid may therefore drop at most 1.39% on VDD and
+1.53% on VSS at each copy of the derivative, rounded down. The clock
+structure is that of ``corona_sag`` (see Clocks); the tx branch has three
+more stages so that the tx beat flops stay within 5% of the period of the
+larger tree's mean arrival (Corona-SAG block plan, Derivative at N = 1,024).
+tx_fclk reaches its pin 8.2 ps inside the 420 ps limit. The link report
+gives 411.8 ps and sign-off's timing 411.5 ps. The first pass's own check
+read 405.3 ps, because the project's extraction then gave the cuts no
+resistance, and the flow 412.0 ps.
+
+The rest of these notes describe ``corona_sag``. They hold for the
+derivative with its own figures above, and its run record gives the rest.
 
 Outline and pins
 ----------------
@@ -257,22 +374,22 @@ Clocks
      - Port
      - Source
      - Period
-     - Insertion in the block, SS / FF
+     - Insertion in the block, SS / FF, run ``release-2.0``
    * - core_clk
      - core_clk, in
      - chip PLL, the 4.5 GS/s readout sample clock divided by 4
      - 888.9 ps
-     - 295.4 / 184.4 ps, skew 53.8 / 38.3 ps
+     - 304.7 / 196.6 ps, skew 58.0 / 45.0 ps
    * - rx0_fclk to rx7_fclk
      - rxI_fclk, in
      - forwarded by the readout chip with its lane
      - 1,777.8 ps
-     - at most 210.9 / 116.2 ps
+     - at most 215.1 / 120.4 ps
    * - tx0_fclk, tx1_fclk
      - txJ_fclk, out
      - core_clk divided by 2 in the block
      - 1,777.8 ps
-     - at most 383.8 / 209.3 ps, from core_clk at its port to the txJ_fclk
+     - at most 389.0 / 214.9 ps, from core_clk at its port to the txJ_fclk
        pin
    * - reg_clk
      - reg_clk, in
@@ -280,7 +397,10 @@ Clocks
      - 20 ns
      - not reported
 
-Insertion figures come from the link report. For core_clk and the rx clocks
+Insertion figures come from the link report of release 1.1's layout in run
+``release-2.0``, whose extraction gives each cut its resistance (run
+``release-1.1`` read 295.4, 210.9 and 383.8 ps at SS without it). For
+core_clk and the rx clocks
 they are the latest arrival at a register clock pin, counted from the edge at
 the clock port. The rx clocks share the reference of core_clk but have
 unknown, drifting phase. They are asynchronous to core_clk and to each other,
@@ -384,10 +504,12 @@ Views). The chip team reads those files, not the project's.
 Link timing
 ~~~~~~~~~~~
 
-The link report holds one row for each lane at SS and at FF. Its worst
-figures on the ECO layout of run ``release-1.2`` are below. They equal those
-of run ``release-1.1`` but for the rx2 clock and core_clk, whose figures of
-release 1.1 follow in parentheses. All lanes and core_clk are within budget
+The link report holds one row for each lane at SS and at FF, and is handed
+off as ``corona_sag.link_report.txt`` with the views. Its worst figures on
+the ECO layout of run ``release-2.0`` are below, with those of run
+``release-1.2`` in parentheses. The layout is the same. The figures moved
+because the project's extraction now gives each cut its resistance, as
+sign-off's does (design review D6). All lanes and core_clk are within budget
 at both corners.
 
 .. list-table::
@@ -399,39 +521,39 @@ at both corners.
      - FF
    * - rx data-minus-clock spread across a lane's capture flops
      - at most 60 ps
-     - 13.1 ps (rx3)
-     - 3.7 ps (rx2, rx3)
+     - 13.6 ps, rx3 (13.1)
+     - 4.5 ps, rx3 (3.7)
    * - rx pin window setup slack
      - at least 0
-     - 205.9 ps (rx6)
-     - 191.9 ps (rx6)
+     - 206.6 ps, rx6 (205.9)
+     - 192.7 ps, rx6 (191.9)
    * - rx pin window hold slack
      - at least 0
-     - 26.0 ps (rx2)
-     - 106.6 ps (rx2, rx3)
+     - 24.7 ps, rx2 and rx3 (26.0)
+     - 105.2 ps, rx2 and rx3 (106.6)
    * - rx_fclk insertion
      - at most 350 ps
-     - 211.1 ps (rx2; 210.9)
-     - 116.3 ps (rx2; 116.2)
+     - 215.3 ps, rx2 (211.1)
+     - 120.5 ps, rx2 (116.3)
    * - tx data and frame valid before a tx_fclk edge
      - at least 330 ps
-     - 425.7 ps (tx0)
-     - 413.7 ps (tx1)
+     - 424.8 ps, tx0 (425.7)
+     - 412.6 ps, tx1 (413.7)
    * - tx data and frame valid after a tx_fclk edge
      - at least 330 ps
-     - 369.2 ps (tx1)
-     - 413.6 ps (tx1)
+     - 369.2 ps, tx1 (369.2)
+     - 413.6 ps, tx1 (413.6)
    * - tx_fclk insertion at the pin
      - at most 420 ps
-     - 383.8 ps (tx1)
-     - 209.3 ps (tx1)
+     - 389.0 ps, tx1 (383.8)
+     - 214.9 ps, tx1 (209.3)
    * - core_clk insertion and skew
      - at most 350 ps and 80 ps
-     - 296.0 ps and 54.3 ps (295.4 and 53.8)
-     - 184.6 ps and 38.5 ps (184.4 and 38.3)
+     - 305.1 ps and 58.4 ps (296.0 and 54.3)
+     - 196.9 ps and 45.3 ps (184.6 and 38.5)
 
-The rx2 pin window hold slack at SS (26.0 ps) and the core_clk skew at SS,
-25.7 ps under its budget, are the tightest of these figures.
+The rx2 and rx3 pin window hold slack at SS (24.7 ps) and the core_clk skew
+at SS, 21.6 ps under its budget, are the tightest of these figures.
 
 Resets
 ------
