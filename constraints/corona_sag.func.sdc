@@ -1,11 +1,19 @@
 # times in ps, loads in fF
 
+# periods
+# core_clk runs at 888.9 ps (1.125 GHz), or at the level's period in ps, which its make and its sign-off
+# configuration give as CORE_PERIOD_PS. each figure below that follows from the period is computed from it.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 888.9}]
+# the rx lanes carry one bit a core_clk period on each edge of a forwarded clock of twice the period
+set unit_interval $core_period
+set lane_period [expr {2 * $unit_interval}]
+
 # core_clk
-create_clock -name core_clk -period 888.9 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # rx lane clocks
 foreach lane {0 1 2 3 4 5 6 7} {
-    create_clock -name rx${lane}_fclk -period 1777.8 [get_ports rx${lane}_fclk]
+    create_clock -name rx${lane}_fclk -period $lane_period [get_ports rx${lane}_fclk]
 }
 
 # tx forwarded clocks
@@ -53,13 +61,17 @@ set_load 8.2 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # rx lanes
-# center-aligned ddr with an 889 ps unit interval, valid 200 ps each side of both rx_fclk edges at the pins
+# center-aligned ddr, valid before and after both rx_fclk edges at the pins for a window that keeps its share of
+# the unit interval: 200 ps of 888.9 ps, 180 ps of 800 ps. data may change from the window's end to the unit
+# interval less the window before the next edge, rounded up to a whole ps (689 ps of 888.9, 620 of 800).
+set rx_window [expr {round(200.0 * $unit_interval / 888.9)}]
+set rx_late [expr {int(ceil($unit_interval - $rx_window))}]
 foreach lane {0 1 2 3 4 5 6 7} {
     set lane_inputs [get_ports [list rx${lane}_data[*] rx${lane}_frame]]
-    set_input_delay -clock rx${lane}_fclk -max 689 $lane_inputs
-    set_input_delay -clock rx${lane}_fclk -min 200 $lane_inputs
-    set_input_delay -clock rx${lane}_fclk -clock_fall -add_delay -max 689 $lane_inputs
-    set_input_delay -clock rx${lane}_fclk -clock_fall -add_delay -min 200 $lane_inputs
+    set_input_delay -clock rx${lane}_fclk -max $rx_late $lane_inputs
+    set_input_delay -clock rx${lane}_fclk -min $rx_window $lane_inputs
+    set_input_delay -clock rx${lane}_fclk -clock_fall -add_delay -max $rx_late $lane_inputs
+    set_input_delay -clock rx${lane}_fclk -clock_fall -add_delay -min $rx_window $lane_inputs
 }
 
 # tx lanes
@@ -82,26 +94,27 @@ set_output_delay {*}$outside -max 10000 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
 # scan ports
-# the scan ports are idle in this mode, but are timed like any core_clk port at half the period
+# the scan ports are idle in this mode, but are timed like any core_clk port at half the period, in whole ps
+set scan_budget [expr {int($core_period / 2)}]
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 444 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 444 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # asynchronous inputs
 set asynchronous_inputs [get_ports {xoff core_rst_n rx_rst_n reg_rst_n}]
 # xoff and the resets are asynchronous, so each reaches its synchronizer within one core_clk period
-set_max_delay 888.9 -ignore_clock_latency -from $asynchronous_inputs
+set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
 # the synchronizers resolve any hold miss on these inputs
 set_false_path -hold -from $asynchronous_inputs
 
 # rx lane crossings
 foreach lane {0 1 2 3 4 5 6 7} {
     # gray pointers, ready flags and fifo words cross within one core_clk period, the shorter of the two periods
-    set_max_delay 888.9 -ignore_clock_latency -from [get_clocks rx${lane}_fclk] -to [get_clocks core_clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx${lane}_fclk] -to [get_clocks core_clk]
     # the read pointer and read ready flag cross within one core_clk period
-    set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx${lane}_fclk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx${lane}_fclk]
     # the lane clocks are asynchronous to core_clk, so there is no hold relation
     set_false_path -hold -from [get_clocks rx${lane}_fclk] -to [get_clocks core_clk]
     # the lane clocks are asynchronous to core_clk, so there is no hold relation
@@ -110,9 +123,9 @@ foreach lane {0 1 2 3 4 5 6 7} {
 
 # register port crossings
 # the request level and the held address and data cross within one core_clk period
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # the acknowledge level and the held read data cross within one core_clk period
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # reg_clk is asynchronous to core_clk, so there is no hold relation
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # reg_clk is asynchronous to core_clk, so there is no hold relation

@@ -1,5 +1,8 @@
 # times in ps, loads in fF
 
+# the functional core_clk period in ps, which bounds the asynchronous inputs as in functional mode
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 888.9}]
+
 # core_clk
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 
@@ -49,8 +52,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # asynchronous inputs
 set asynchronous_inputs [get_ports {xoff core_rst_n rx_rst_n reg_rst_n}]
-# xoff and the resets are asynchronous, so each reaches its synchronizer within 888.9 ps as in functional mode
-set_max_delay 888.9 -ignore_clock_latency -from $asynchronous_inputs
+# xoff and the resets are asynchronous, so each reaches its synchronizer within one functional core_clk period,
+# as in functional mode
+set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
 # the synchronizers resolve any hold miss on these inputs
 set_false_path -hold -from $asynchronous_inputs
 
@@ -60,6 +64,6 @@ set_false_path -hold -from $asynchronous_inputs
 # inputs here and get the same bound as the others. make check_scan_select proves on the final layout that the scan
 # enable of each capture flop is scan_en through buffers alone.
 set lane_inputs [get_ports {rx*_data[*] rx*_frame}]
-set_max_delay 888.9 -ignore_clock_latency -from $lane_inputs
+set_max_delay $core_period -ignore_clock_latency -from $lane_inputs
 # scan_en keeps every capture flop on its scan input, so no rx pin value is taken in this mode
 set_false_path -hold -from $lane_inputs

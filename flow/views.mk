@@ -143,7 +143,7 @@ check_views_bad_input: $(VIEWS_DIR)/lef_check.txt $(VIEWS_DIR)/comparison.txt
 	    $(abspath $(VIEWS_NETLIST)) $(VIEWS_BAD_DIR)/
 	ln -s $(abspath $(VIEWS_DIR))/work/func.SS.port_slack.tsv $(abspath $(VIEWS_DIR))/work/timing.flat.SS.tsv \
 	    $(abspath $(VIEWS_DIR))/work/$(TOP).func.SS.model.sdc $(VIEWS_BAD_DIR)/work/
-	sed 's/-min 200 $$lane_inputs$$/-min 210 $$lane_inputs/' $(VIEWS_DIR)/work/$(TOP).func.SS.sdc \
+	sed 's/-min \$$rx_window \$$lane_inputs$$/-min [expr {$$rx_window + 10}] $$lane_inputs/' $(VIEWS_DIR)/work/$(TOP).func.SS.sdc \
 	    > $(VIEWS_BAD_DIR)/work/$(TOP).func.SS.sdc
 	! cmp -s $(VIEWS_BAD_DIR)/work/$(TOP).func.SS.sdc $(VIEWS_DIR)/work/$(TOP).func.SS.sdc
 	MODE=func CORNER=SS $(views_bad_env) $(openroad_session) scripts/views_sdc_check.tcl \

@@ -6,8 +6,6 @@ if {$clocks ne "propagated"} {
 
 source scripts/link_budgets.tcl
 
-# the plan's bound for the lane capture flops
-set capture_limit 200.0
 set judged [expr {$corner eq "SS"}]
 
 set lines {}

@@ -120,7 +120,7 @@ foreach lane {0 1 2 3 4 5 6 7} {
 
 set report [open $report_file w]
 puts $report "Inbound lanes: $source_note"
-puts $report "spread limit $spread_limit ps, window 200 ps before and after each rx_fclk edge at the pins\n"
+puts $report "spread limit $spread_limit ps, window $rx_window ps before and after each rx_fclk edge at the pins\n"
 puts $report "lane  rising falling  clock_ps  late_ps  early_ps  setup_ps  hold_ps  result"
 foreach line $lines {
   puts $report $line

@@ -69,6 +69,16 @@ foreach sdc $sources {
     if {[regexp {^source /opt/signoff/} $command]} {
       continue
     }
+    # a period that the sources take from the environment, or their default, is written as the number
+    if {[regexp {^set (\w+) \[expr \{\[info exists ::env\((\w+)\)\] \? \$::env\(\2\) : ([0-9.]+)\}\]$} $command -> \
+        name variable default]} {
+      set value [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]
+      if {![string is double -strict $value]} {
+        error "$sdc: $variable is not a number: $value"
+      }
+      lappend kept "set $name $value"
+      continue
+    }
     if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $command -> name clock]} {
       dict set budget_words $name [dict get $budgets $clock]
       continue
