@@ -51,17 +51,27 @@ proc read_modes {modes} {
   set_mode [lindex $modes 0]
 }
 
-# nets from each tx data and frame flop to its port buffer, through the inverter between them
+# nets from each tx data and frame flop to its port buffer, through the inverter between them and the delay cells
+# of the outbound recentering where a level has them
 proc tx_output_nets {} {
+  global tx_data_delay_cells
   set nets {}
   foreach buffer [get_cells {port_buffer_tx*_data_* port_buffer_tx*_frame}] {
     set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
     lappend nets $net
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-      set cell [get_cells -of_objects $driver]
-      if {![get_property $cell is_sequential]} {
-        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    set level_nets [list $net]
+    for {set level 0} {$level <= [llength $tx_data_delay_cells]} {incr level} {
+      set inputs {}
+      foreach net $level_nets {
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+          set cell [get_cells -of_objects $driver]
+          if {![get_property $cell is_sequential]} {
+            lappend inputs {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+          }
+        }
       }
+      lappend nets {*}$inputs
+      set level_nets $inputs
     }
   }
   return $nets

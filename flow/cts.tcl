@@ -235,6 +235,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
 set mux [[lindex [inputs_on [output_net [$block findInst port_buffer_reg_clk]]] 0] getInst]
 lappend tree_nets [[output_net $mux] getName]
 
+# outputs whose hold the tree builder leaves to the later stages: a level may name ports whose hold the repairs
+# and the eco set, so that the tree is not delayed behind their registers to mend a hold miss that the estimate of
+# the forwarded clocks' latency shows before the tree stands. this holds in this stage alone.
+if {[llength $tree_hold_free_outputs] > 0} {
+  set_false_path -hold -to [get_ports $tree_hold_free_outputs]
+}
+
 # the clock nets get no non-default rule, since the DEF would carry the wires of such nets without their vias
 detailed_placement
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \

@@ -16,6 +16,11 @@ set_shift_hold_references
 source [file join [file dirname [info script]] corner_report.tcl]
 report_corners eco_before
 
+# a level with outbound recentering keeps the tx data paths as its repair stage left them
+if {[llength $tx_data_delay_cells] > 0} {
+  set_dont_touch [tx_output_nets]
+}
+
 # repairs on the routed layout, each round routed and extracted again
 repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -extract_args $extract_arguments \
   -route_args [list -output_drc $report_dir/eco_drc.rpt]

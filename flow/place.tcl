@@ -52,7 +52,7 @@ if {$lane_band > 0} {
   }
 }
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$place_options
 
 # the detailed placer keeps every other cell out of a region, port and clock buffers too, so the columns are
 # dropped once the lanes have their places

@@ -49,6 +49,50 @@ set_dont_touch $tx_output_nets
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 unset_dont_touch $tx_output_nets
+
+# outbound recentering
+# a level may put delay cells ahead of the port buffer of each tx data and frame pin, so that the data change
+# later against tx_fclk and its edges fall nearer the middle of the decoder's window. the cells are held like the
+# port buffers, so that later repairs keep them.
+if {[llength $tx_data_delay_cells] > 0} {
+  source [file join [file dirname [info script]] clock_cells.tcl]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach buffer [get_cells {port_buffer_tx*_data_* port_buffer_tx*_frame}] {
+    set inst [$block findInst [get_full_name $buffer]]
+    set input [$inst findITerm A]
+    set x [expr {double([[$inst getBBox] xCenter]) / $dbu}]
+    set y [expr {double([[$inst getBBox] yCenter]) / $dbu}]
+    set net [$input getNet]
+    # the next scan flop and any other load of the beat flop's output move behind a buffer of their own, so that
+    # hold repair of the scan hop pads that branch and not the path to the pin
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential]} {
+      error "the port buffer [$inst getName] is not driven through an inverter"
+    }
+    set beat_net [[$driver findITerm A] getNet]
+    set others [lsearch -all -inline -not -exact [inputs_on $beat_net] [$driver findITerm A]]
+    if {[llength $others] > 0} {
+      lassign [centroid $others] side_x side_y
+      move_loads $others [add_buffer $tx_scan_side_buffer tx_side_[$inst getName] $side_x $side_y $beat_net]
+    }
+    set index 0
+    foreach cell $tx_data_delay_cells {
+      set net [add_buffer $cell tx_delay_${index}_[$inst getName] $x $y $net]
+      [$block findInst tx_delay_${index}_[$inst getName]] setDoNotTouch 1
+      incr index
+    }
+    $inst setDoNotTouch 0
+    move_loads [list $input] $net
+    $inst setDoNotTouch 1
+  }
+  puts "outbound recentering: $tx_data_delay_cells ahead of [llength [get_cells {port_buffer_tx*_data_* port_buffer_tx*_frame}]] tx pins"
+}
 detailed_placement
 optimize_mirroring
 global_connect

@@ -86,6 +86,8 @@ set scan_en_fanout 24
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
+# further options of global placement, or none
+set place_options {}
 # clock gates are copied once the registers have places, until each drives at most gate_cluster_size of them
 # within gate_cluster_span um (half perimeter), with no tree behind it
 set gate_cluster_size 24
@@ -150,6 +152,8 @@ set capture_limit 200
 set lane_sink_limit 350
 set lane_spread_limit 60
 set tx_pin_limit 420
+# outputs whose hold the tree builder does not weigh, or none
+set tree_hold_free_outputs {}
 # each sram clock pin gets a buffer of its own, and each clock mux's test input one that is hung on the register
 # tree after it is built
 set clock_sram_buffer BUFx6f_ASAP7_75t_L
@@ -164,6 +168,10 @@ set clock_hang_trials 6
 # setup is repaired past zero for the wire that routing adds to the estimates
 set repair_setup_margin 15
 set repair_hold_margin 5
+# cells put ahead of the port buffer of each tx data and frame pin, in order from the beat flops, or none, and
+# with them the buffer of the beat flops' other loads
+set tx_data_delay_cells {}
+set tx_scan_side_buffer BUFx2_ASAP7_75t_R
 
 # routing
 # global routing capacity kept back on each signal layer for the detailed router. the array's rows crowd the
@@ -188,7 +196,9 @@ set eco_setup_margin 5
 set eco_hold_margin 3
 
 # level
-# a level other than release 1.1 sets its own values after these
+# a level other than release 1.1 sets its own values after these, from one file or more, each after the one before
 if {[info exists ::env(LEVEL_SETTINGS)]} {
-  source $::env(LEVEL_SETTINGS)
+  foreach level_settings $::env(LEVEL_SETTINGS) {
+    source $level_settings
+  }
 }
