@@ -12,9 +12,20 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 # empty builds the size that the RTL gives
 STABILIZERS ?=
 
-# settings of a level other than release 1.1, which flow/settings.tcl reads after its own
+# settings of a level other than release 1.1, which flow/settings.tcl reads after its own, one file or more in order
 LEVEL_SETTINGS ?=
-level_env = $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS=$(abspath $(LEVEL_SETTINGS)))
+level_env = $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS="$(abspath $(LEVEL_SETTINGS))")
+
+# core_clk period in ps of a level that runs faster than 888.9 ps, which the constraints take from the
+# environment, and the plan's bound in ps for the clock of its lane capture flops at SS (200 ps when unset)
+CORE_PERIOD_PS ?=
+CAPTURE_LIMIT_PS ?=
+ifneq ($(CORE_PERIOD_PS),)
+export CORE_PERIOD_PS
+endif
+ifneq ($(CAPTURE_LIMIT_PS),)
+export CAPTURE_LIMIT_PS
+endif
 
 # the specification's share of SLVT cells
 SLVT_LIMIT_PCT = 32
@@ -25,11 +36,12 @@ FORCE:
 
 # content stamps
 # $(call stamp,FILES,WORDS) rewrites the stamp only when the content of its files or its words change, so a step
-# that depends on it is redone for a change of content and not for a newer date. the new stamp is named after the
+# that depends on it is redone for a change of content and not for a newer date. a level's core_clk period joins
+# the words, since the constraints read it. the new stamp is named after the
 # writing shell's process id, since makes that run side by side write the same stamps.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+@{ sha256sum $(1); echo '$(2)'; $(if $(CORE_PERIOD_PS),echo 'core_clk $(CORE_PERIOD_PS) ps';) } > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 include tools/tools.mk
@@ -38,6 +50,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/eco.mk
 -include flow/derivative.mk
+-include flow/grade.mk
 -include scripts/checks.mk
 -include scripts/load_rates.mk
 -include scripts/seq_equivalence.mk

@@ -27,17 +27,26 @@ LANE_SKEW_REPORTS = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/lane_skew_$
 TX_TIMING_REPORTS = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/tx_pin_timing_$(corner).txt)
 INSERTION_REPORTS = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock_insertion_$(corner).txt)
 
-.PHONY: signoff checks check_lane_skew check_tx_timing check_clock_insertion link_report check_slvt check_scan_shift \
+.PHONY: signoff signoff_release checks check_lane_skew check_tx_timing check_clock_insertion link_report check_slvt check_scan_shift \
     check_known check_bad_inputs check_lane_skew_bad_input check_tx_timing_bad_input check_clock_insertion_bad_input \
     check_link_report_bad_input check_slvt_bad_input check_scan_shift_bad_input check_known_bad_input
 
-# release 1.1 and the eco of release 1.2, each to gds, then both sign-off configurations, the flow's timing targets
-# and the project's own checks on both layouts, the hand-off views of the eco layout, and the sequential equivalence
-# of the placed and eco netlists, then the derivative at 1,024 to gds with its sign-off, timing targets, own checks,
-# hand-off views and sequential equivalence, and the mutant proofs of both levels. all of them run even where one
-# fails, and only SIGNOFF PASS of the three and every other target passing let this pass.
-signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_DESIGN) \
-    $(DERIVATIVE_DESIGN)
+# three parts, each run even where another fails: release 1.1 and the eco of release 1.2, each to gds, then both
+# sign-off configurations, the flow's timing targets and the project's own checks on both layouts, the hand-off
+# views of the eco layout, the sequential equivalence of the placed and eco netlists and the mutant proofs; the
+# derivative at 1,024 to gds with its sign-off, timing targets, own checks, hand-off views, sequential equivalence
+# and mutant proofs; and the speed grade alike. only SIGNOFF PASS of the four configurations and every other
+# target passing let this pass. SIGNOFF_PARTS parts run side by side, 1 runs them one after the other.
+SIGNOFF_PARTS ?= 1
+
+signoff: $(ECO_DESIGN) $(DERIVATIVE_DESIGN) $(GRADE_DESIGN)
+	status=0; \
+	$(MAKE) -k -j $(SIGNOFF_PARTS) signoff_release derivative_signoff grade_signoff || status=1; \
+	$(MAKE) grade_compare_lef || status=1; \
+	exit $$status
+
+signoff_release: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_GDS) \
+    $(ECO_DESIGN)
 	@mkdir -p $(CHECKS_DIR) $(ECO_CHECKS_DIR)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(CHECKS_DIR)/signoff.log; \
@@ -48,7 +57,6 @@ signoff: $(SYNTH_NETLIST) $(CHECKS_DEF) $(CHECKS_GDS) $(ECO_SYNTH_NETLIST) $(ECO
 	$(MAKE) -k -j 3 timing checks hold_census thin_paths check_mutant_proofs || status=1; \
 	$(MAKE) -k eco_checks || status=1; \
 	$(MAKE) -k seq_equivalence eco_seq_equivalence || status=1; \
-	$(MAKE) -k derivative_signoff || status=1; \
 	exit $$status
 
 checks: check_lane_skew check_tx_timing check_clock_insertion link_report check_slvt check_floorplan \
