@@ -12,9 +12,11 @@ set tree_hold_free_outputs {tx*_data[*] tx*_frame}
 
 # repair
 # at 800 ps the derivative's routed tx data stay valid 374.4 ps before and 330.8 ps after each tx_fclk edge at
-# SS (364.5 and 372.4 ps at FF), against 330 ps. a buffer ahead of each tx pin's port buffer moves the data about
-# 22 ps later at SS, toward the middle of the window, and adds nothing to tx_fclk.
-set tx_data_delay_cells {BUFx2_ASAP7_75t_R}
+# SS (364.5 and 372.4 ps at FF), against 330 ps. a delay cell ahead of each tx pin's port buffer moves the data
+# later, toward the middle of the window, and adds nothing to tx_fclk. BUFx2 (23 ps at SS) left the worse lane
+# at 359.5 ps before and 342.2 ps after the edge; HB1xp67, a delay cell that the repairs may not use and that is
+# placed here by name, takes about 30 ps and left both lanes within 351 to 354 ps on both sides at SS.
+set tx_data_delay_cells {HB1xp67_ASAP7_75t_R}
 
 # placement
 # at 800 ps timing-driven placement left 14% more wire than the derivative's (664,000 against 582,000 um), and the
