@@ -139,8 +139,10 @@ grade_compare_lef_bad_input: scripts/compare_lef.py
 	    --report $(GRADE_LAYOUT_DIR)/views/bad/cut.txt 2> /dev/null; test $$? -eq 2
 	grep '^ERROR .*complete macros, one expected' $(GRADE_LAYOUT_DIR)/views/bad/cut.txt
 
-# landing checks of the grade's bench through sign-off
+# landing checks of the grade through sign-off: lock, design and bench. coverage and mutants run in make signoff:
+# at 800 ps the bench's errors run ends only at its watchdog (the bench's pending list), which lengthens every
+# check that repeats the runs.
 signoff-ci-grade: $(GRADE_DESIGN)
-	$(grade_make) signoff-ci
+	$(grade_make) signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench
 
 endif
