@@ -8,9 +8,14 @@ N is the parameter ``STABILIZERS``.
 
 The block is built at two sizes, each a level of its own with release 1.2's
 function. ``corona_sag`` (release 1.1 and its ECO, release 1.2) has N = 768.
-``corona_sag_1024``, the derivative, has N = 1,024. Both levels have the same
-ports, pins, clocks, registers and rules, and differ only in the figures that
-follow from N, which are given under Sizes. The ID register tells them apart.
+``corona_sag_1024``, the derivative, has N = 1,024. A third level,
+``corona_sag_1024_1250``, is the derivative's speed grade at a 1.25 GHz
+core_clk. All three have the same ports, pins, registers and rules. The sizes
+differ only in the figures that follow from N, which are given under Sizes,
+and the speed grade differs from the derivative only in its clocks and the
+figures that follow from them, which are given under Speed grade at 1.25 GHz.
+The ID register tells the sizes apart. The speed grade reads the derivative's
+ID.
 
 Sizes
 -----
@@ -108,6 +113,54 @@ Each figure follows from N by the rule given, as the RTL computes it.
 
 The missing-feedline mask has 64 bits, one a feedline, at both sizes.
 
+Speed grade at 1.25 GHz
+-----------------------
+
+The speed grade has the ports, pins, pin order, register map, reset values and
+cycle counts of the derivative, so its figures under Sizes are those at
+N = 1,024. Sizes gives each time beside a count of core cycles at 888.9 ps,
+and at 800 ps the time is nine tenths as long (xoff high for less than
+1.64 us, records stopped for less than 1.54 us, rx_rst_n at most 1.52 us).
+reg_clk stays at 50 MHz. The figures that change with core_clk are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - corona_sag_1024
+     - corona_sag_1024_1250
+   * - core_clk period
+     - 888.9 ps
+     - 800.0 ps
+   * - rxI_fclk period and unit interval
+     - 1,777.8 ps and 888.9 ps
+     - 1,600.0 ps and 800.0 ps
+   * - txJ_fclk period, core_clk divided by 2
+     - 1,777.8 ps
+     - 1,600.0 ps
+   * - Inbound data and frame valid before and after each rx_fclk edge
+     - 200 ps (input delay 200 ps minimum, 689 ps maximum)
+     - 180 ps (input delay 180 ps minimum, 620 ps maximum)
+   * - Outbound data and frame valid before and after each tx_fclk edge
+     - 330 ps
+     - 330 ps
+   * - scan_in and scan_out in functional mode, input and output delay
+       from core_clk, half its period
+     - 444 ps
+     - 400 ps
+   * - core_rst_n minimum length
+     - 100 ns, 112.5 core_clk cycles
+     - 100 ns, 125 core_clk cycles
+   * - rx_rst_n minimum length
+     - 20 ns, 11.25 rx_fclk cycles
+     - 20 ns, 12.5 rx_fclk cycles
+   * - reg_rst_n minimum length
+     - 60 ns, 3 reg_clk cycles
+     - 60 ns, 3 reg_clk cycles
+   * - Latency, last record at the rx pins to first flit at the tx pins
+     - 16 core cycles, 14.2 ns
+     - 16 core cycles, 12.8 ns
+
 Ports
 -----
 
@@ -137,7 +190,7 @@ Ports
      - 1
      - clock
      - south
-     - inbound forwarded clock, 562.5 MHz
+     - inbound forwarded clock, 562.5 MHz (625 MHz in the speed grade)
    * - txJ_data, J = 0 and 1
      - out
      - 16
@@ -215,7 +268,7 @@ Ports
      - 1
      - clock
      - north
-     - core clock, 1.125 GHz
+     - core clock, 1.125 GHz (1.25 GHz in the speed grade)
    * - core_rst_n
      - in
      - 1
@@ -267,17 +320,19 @@ Pin timing
    * - Inbound lanes
      - Center-aligned DDR with an 889 ps unit interval. Data and frame are
        valid at least 200 ps before and 200 ps after each rx_fclk edge at the
-       pins.
+       pins. In the speed grade the unit interval is 800 ps and the window
+       180 ps on each side.
    * - Outbound lanes
      - Every data and frame bit is valid at least 330 ps before and after each
        tx_fclk edge at the pins, into a 3 fF PHY pin over at most 30 um of
-       wire (8.2 fF in all).
+       wire (8.2 fF in all). The speed grade keeps this window.
    * - Register port
      - Inputs arrive and outputs are required at 50% of the reg_clk period.
    * - xoff, resets
-     - Asynchronous. Each reset has a minimum length: core_rst_n 100 ns,
-       rx_rst_n 20 ns, reg_rst_n 60 ns. rx_rst_n is at most
-       15 x N/8 - 22 core cycles long (Sizes).
+     - Asynchronous. Each reset has a minimum length, the same in
+       nanoseconds at every level: core_rst_n 100 ns, rx_rst_n 20 ns,
+       reg_rst_n 60 ns. rx_rst_n is at most 15 x N/8 - 22 core cycles long
+       (Sizes).
    * - Lane phase
      - Enabled lanes may differ in phase by S core cycles, and xoff may be
        high for X cycles while a round is being sent, with S + X at most

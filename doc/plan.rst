@@ -10,7 +10,9 @@ software access to control, status, the lane maps and the history of the last
 32 rounds. The block is one flat ASAP7 level named ``corona_sag`` with ten
 SRAMs, clocked at 1.125 GHz. The chip carries four copies. A second level,
 ``corona_sag_1024``, is the same block at 1,024 stabilizers, as given under
-Derivative at N = 1,024.
+Derivative at N = 1,024. A third level, ``corona_sag_1024_1250``, is that
+derivative closed at a 1.25 GHz core_clk in the same die and pins, as given
+under Speed grade at 1.25 GHz.
 
 This document is the specification. The RTL is frozen at N = 768: later
 changes need a reason from a report, a review or a failing test. The ports, registers and every rule seen
@@ -24,8 +26,8 @@ The size parameter is ``STABILIZERS`` (N), a multiple of 64 from 768 to 1,024.
 It was set from the first synthesis to the value whose instance count came
 nearest the estimate of 49,000 instances. Every size gave more, from 54,048
 cells at 768 to 65,822 at 1,024, so N is 768. The counts at each size are in
-the run records. N is fixed at RTL freeze. The derivative level has
-N = 1,024.
+the run records. N is fixed at RTL freeze. The derivative and its speed
+grade have N = 1,024.
 
 .. list-table::
    :header-rows: 1
@@ -1546,6 +1548,170 @@ d1024-first-pass stitches 12,428 scan flops, 776 or 777 a chain. The other 60 of
 the 12,488 registers are reset synchronizer stages, which are cleared
 asynchronously and stay off the chains. That leaves 372 positions, and every
 later change counts its flops against them before it is made.
+
+Speed grade at 1.25 GHz
+-----------------------
+
+A faster readout chip samples at 5.0 GS/s and divides its sample clock by 4
+into a 1.25 GHz core_clk. The speed grade is the derivative closed at that
+clock, the level ``corona_sag_1024_1250``, with a layout and views of its own.
+It keeps the die, pins, pin order and edges, routing layers and power mesh of
+the derivative, so a chip can place it where it would place
+``corona_sag_1024``. Its RTL and testbench are copies of the derivative's with
+the top module renamed, and release 1.2 and the derivative still rebuild
+exactly from the same checkout. This plan holds for the grade as for the
+derivative, except where this section gives another figure.
+
+Clocks and pin windows
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock at SS
+     - Derivative
+     - Speed grade
+   * - core_clk
+     - 888.9 ps
+     - 800.0 ps
+   * - rx0_fclk to rx7_fclk
+     - 1,777.8 ps, unit interval 888.9 ps
+     - 1,600.0 ps, unit interval 800.0 ps
+   * - tx0_fclk, tx1_fclk (core_clk divided by 2)
+     - 1,777.8 ps
+     - 1,600.0 ps
+   * - reg_clk
+     - 20 ns
+     - 20 ns
+   * - shift, every flop on the core_clk pin
+     - 10 ns
+     - 10 ns
+
+The uncertainty stays 27 ps for setup and 8 ps for hold, with 5% OCV at SS and
+FF. The readout chip keeps the share of the unit interval that its window
+takes, so inbound data and frame are valid at least 180 ps before and after
+each rx_fclk edge. The decoder is unchanged, and outbound data and frame must
+still be valid at least 330 ps before and after each tx_fclk edge. The clock
+limits are unchanged: rx_fclk at most 350 ps in each lane, core_clk at most
+350 ps with 80 ps of skew, tx_fclk under 420 ps at its pin, and an inbound
+data-minus-clock spread of at most 60 ps a lane.
+
+The constraints compute each figure that follows from the core_clk period from
+that period, which the make and the sign-off configuration of the grade set to
+800 ps. The asynchronous inputs and the lane and register port crossings are
+bounded to 800 ps, the scan input hops to 800 ps, and the first hop of each
+chain to 1,150 ps with the 350 ps of insertion added. Port registers must lie
+within 5% of the period of their mean clock arrival, 40.0 ps for core_clk and
+80.0 ps for the rx lanes. The figures at the pins are given in the interface
+specification, under Speed grade at 1.25 GHz.
+
+The narrower window is taken out of inbound hold. Run ``release-2.0`` has
++41.7 ps of inbound hold at SS with the capture flops' clock at 150.3 ps, so
+hold is about 192 ps less that clock at a 200 ps window and about 172 ps less
+it at 180 ps. The flow therefore holds the capture flops of the grade to
+160 ps at SS, where it accepts 200 ps in the derivative. The lane columns stay,
+and a lane that cannot meet 160 ps gets matched delay on its 17 data paths.
+
+Function and resets
+~~~~~~~~~~~~~~~~~~~
+
+The function, register map and cycle counts are those of the derivative. A
+round arrives in 128 cycles and leaves in 67, and the latency stays at most 16
+core cycles, 12.8 ns at 800 ps. The scan ports, the 16 chains of at most 800
+flops and the 10 ns shift clock are unchanged.
+
+The minimum reset lengths stay in nanoseconds. Kept as cycle counts, the
+length of core_rst_n would drop to 90 ns in core_clk cycles but stay at 100 ns
+in reg_clk cycles, and the testbench drives nanoseconds. At the grade, the 100 ns of core_rst_n are 125 core_clk, 62.5
+rx_fclk and 5 reg_clk cycles (112.5, 56.25 and 5 in the derivative). The 20 ns
+of rx_rst_n are 12.5 rx_fclk and 25 core_clk cycles (11.25 and 22.5), and the
+60 ns of reg_rst_n are 3 reg_clk cycles as before. The needs given under
+Resets shrink with the faster clocks (5 rx_fclk cycles take 8.0 ns and 3
+core_clk cycles 2.4 ns) or stay with reg_clk.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The slacks below are those of the routed derivative in run ``release-2.0`` and
+of the same paths with an 800 ps period. The second column is computed, not
+run. A single-cycle path loses 88.9 ps, each side of the tx window half of
+that, and each side of the rx window 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at SS
+     - Release 2.0 at 888.9 ps
+     - Same paths at 800 ps
+   * - Worst register setup
+     - +107.1 ps
+     - about +18 ps
+   * - Scatter, lookup result to assembly buffer
+     - +94.3 ps
+     - about +5 ps
+   * - Array read, packer to array
+     - +100.7 ps
+     - about +12 ps
+   * - tx data valid before and after an edge, against 330 ps
+     - 418.9 and 375.2 ps
+     - about 374.5 and 330.8 ps
+   * - rx window slack, setup and hold
+     - +206.3 and +41.7 ps
+     - about +186 and +22 ps
+
+Because a new layout can move these paths by more than the 5 to 18 ps that
+they keep, the grade is closed at 800 ps from synthesis on. Synthesis and the
+repairs run at the new period with SLVT cells (3.7% of cells in the
+derivative, 32% allowed), sizing and buffering, and the placement is redone.
+The RTL changes only for a path that a timing report shows these cannot close,
+as a patch applied to a copy of the derivative's sources. The scatter stays
+one cycle. A stage added elsewhere counts against the four spare cycles of the
+latency plan, and its flops against the 372 spare scan positions. An output
+that moves by a cycle must stay inside the windows of the reference model
+(Verification), because the testbench is locked.
+
+At 800 ps the tx data stay valid only about 0.8 ps beyond the required 330 ps
+after each edge at SS. The flow places a buffer ahead of the port buffer of
+each tx data and frame pin, so that the data change about 22 ps later at SS
+and each tx_fclk edge returns to the middle of its beat. Both sides of the
+window are then planned at about 352 ps at SS and above 340 ps at FF. tx_fclk
+gains nothing from the buffer and must stay under 420 ps at its pin (411.5 ps
+in run ``release-2.0``).
+
+Outline and power
+~~~~~~~~~~~~~~~~~
+
+The die is that of the derivative, frozen at 214.272 by 133.920 um
+(28,695.3 um2) with a core of 27,947.9 um2. The limits of the grade hold it as
+a goal from the start, at most 28,695.4 um2 of die area. Starting utilization
+must stay within the floorplan check's 46% plus or minus 1%. With the SRAMs'
+3,511.2 um2, 47% of the core allows 9,624 um2 of synthesized standard cells by
+the LEF, which is the derivative's 9,336.7 um2 and about 287 um2 (3%) more.
+Synthesis at 800 ps is steered to that budget, and the rest of the timing is
+closed in the layout. A netlist that cannot close within the budget is
+reported as a miss with its figures. The die does not grow in place, because a
+larger die is a different place on the chip.
+
+The drop analysis takes the SRAM power at 1.25 GHz, 3.333 mW for each 256x128
+macro and 0.667 mW for each 64x28. The workload is expected to draw about 58
+to 60 mW at TT (52.8 mW for the derivative in run ``release-2.0``), and the
+static drop of the grade to be about 1.8% on VDD and 1.6% on VSS against the
+3% limit. A chip grid that drops 1.39% on VDD and 1.53% on VSS, as it may at
+the place of the derivative, would take the sum over 3%. At the place of a
+grade the chip grid may drop at most about 1.2% on VDD and 1.4% on VSS. The
+Corona-SAG integration notes give those shares from the measured drop of the
+grade before it is offered in place of the derivative.
+
+Test and CI
+~~~~~~~~~~~
+
+The testbench is that of the derivative and is locked for the grade. It runs
+unchanged at the periods above, which sign-off passes to it (``+period_ns``)
+from the design description of the level. Its minreset and resets runs then
+test the reset lengths at 800 ps. CI runs the grade as a fourth configuration:
+its lock, design and bench checks, its flow through placement with the
+equivalence check, the early sign-off and the floorplan check. CI as a whole
+must stay within 30 minutes on the 15-core machine.
 
 Verification
 ------------
