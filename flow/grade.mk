@@ -93,8 +93,11 @@ grade_mutant_proofs: $(GRADE_DESIGN)
 	$(grade_make) check_mutant_proofs
 
 grade_bad_inputs: $(GRADE_DESIGN)
+	status=0; \
 	$(grade_make) -k check_bad_inputs check_floorplan_bad_input check_endpoints_bad_input \
-	    check_scan_select_bad_input check_views_bad_input
+	    check_scan_select_bad_input check_views_bad_input || status=1; \
+	$(MAKE) grade_compare_lef_bad_input || status=1; \
+	exit $$status
 
 # the flow's timing targets and the project's own checks on the grade's routed layout
 grade_checks: $(GRADE_DESIGN)
