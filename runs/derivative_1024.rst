@@ -14,10 +14,13 @@ First synthesis
 Run ``d1024-synth`` is the frozen synthesis script on the derivative's RTL,
 with no parameter override.
 
+Synthesis reported 63,155 cells, 12,488 of them registers, and an area of
+12,690.6 um2, with the clock missed by 23 ps by its own estimate of the
+layout (the message stands in the tools' notes). The unit report and the
+SLVT check gave:
+
 .. code-block:: text
 
-   FLOW-040 63155 cells, 12488 of them registers, area 12690.6; the clock of 889 ps is
-            missed by 23 ps, by an estimate of the layout
    cells 63155, flops 12798, buffers 125, ties 2, macros 10, logic_cells 63028, area 12690.4 um2
    SLVT share 4.2% (limit 32%)
 
