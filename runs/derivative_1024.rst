@@ -16,8 +16,7 @@ with no parameter override.
 
 Synthesis reported 63,155 cells, 12,488 of them registers, and an area of
 12,690.6 um2, with the clock missed by 23 ps by its own estimate of the
-layout (the message stands in the tools' notes). The unit report and the
-SLVT check gave:
+layout. The unit report and the SLVT check gave:
 
 .. code-block:: text
 
