@@ -25,6 +25,14 @@ review found DR11 to DR15. Working the derivative's first pass through the
 plan found D1 to D5, and reading the thinnest figures of that pass against
 sign-off's reports found D6 and D7.
 
+The speed grade at 1.25 GHz was reviewed against the plan's section Speed
+grade at 1.25 GHz from release 2.0's documents, RTL, constraints, bench and
+run records. The single-cycle core budgets at 800 ps, the rx window's
+dependence on the window alone, the port-register spreads and the spare scan
+positions were worked and hold. The review found DR16 to DR20. Working the
+grade's first layouts through the plan found G1 to G3, and running the locked
+bench at 800 ps found G4.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -525,3 +533,108 @@ sign-off's reports found D6 and D7.
      - The derivative's ECO stage repairs hold to 10 ps. About 1,200 hold
        buffers join the scan paths, and shift hold at FF rises to +12.2 ps.
      - sign-off's slack check on the derivative
+   * - DR16
+     - The plan scaled the decoder's window with the unit interval to
+       297 ps, though only the readout chip is faster. At 800 ps the
+       derivative's tx data stay valid about 330.8 ps after an edge at SS,
+       and a layout at 300 ps would pass 297 ps and miss the decoder's
+       330 ps.
+     - high
+     - The outbound window stays 330 ps before and after each tx_fclk edge.
+       The grade's repair stage puts a delay cell ahead of each tx data and
+       frame pin's port buffer, which moves the data later against
+       tx_fclk without adding to tx_fclk's insertion.
+     - sign-off's output setup and hold of the tx pins at SS and FF, ``make
+       check_tx_timing`` and the grade's link report
+   * - DR17
+     - Inbound hold at SS is about 192 ps less the capture clock at a 200 ps
+       window and about 172 ps less it at 180 ps. A flow that accepts the
+       capture flops' clock up to 200 ps passes a lane at 190 ps that misses
+       inbound hold by about 18 ps at 800 ps.
+     - high
+     - The grade's capture flops' clock is held to 160 ps at SS, by the
+       flow's lane targets and the own insertion check. The lane columns
+       stay; matched delay on the 17 data paths of a lane is the fallback.
+     - the flow's lane targets, ``make check_clock_insertion`` (capture flops
+       at most 160 ps) and the inbound window at SS and FF, ``make
+       check_lane_skew``
+   * - DR18
+     - The integration notes let the chip grid drop 1.39% (VDD) and 1.53%
+       (VSS) at a derivative's place. The grade's own drop scales to about
+       1.8% and 1.6%, which with that grid passes 3%.
+     - medium
+     - The integration notes give the chip grid's share at a grade's place
+       from the grade's measured drop before the grade is offered in the
+       derivative's place.
+     - sign-off's ir check on the grade and the integration notes, Speed
+       grade at 1.25 GHz
+   * - DR19
+     - The derivative starts at 45.97% of a 27,947.9 um2 core, and the
+       floorplan check holds 46% within 1%, which leaves about 287 um2 of
+       standard-cell area. A synthesis 5% larger at 800 ps would start at
+       47.6%.
+     - medium
+     - The grade's synthesized standard-cell area is budgeted at the
+       derivative's plus about 287 um2, the rest of the timing is closed in
+       the layout, and a netlist that cannot close within the budget is
+       stated as a miss; the die does not grow.
+     - the floorplan check on the grade's placed layout, in CI (``make
+       grade_check_floorplan``)
+   * - DR20
+     - With the reset minimum lengths in cycles of each clock, core_rst_n's
+       100 ns would become 90 ns by core cycles and stay 100 ns by reg_clk
+       cycles, while the locked bench drives the specification's 100, 20 and
+       60 ns.
+     - medium
+     - The minimum lengths stay in nanoseconds at every level.
+     - the bench's ``minreset`` and ``midreset`` runs at 800 ps (sign-off's
+       bench check of the grade)
+   * - G1
+     - At 800 ps the tx data hold reads about 40 ps short on placement
+       estimates, against the 170 ps that the constraints assume for
+       tx_fclk until the tree stands. The tree builder delayed the tx lanes'
+       branch by 83 ps for it, so the tx flops arrived 31 ps after the
+       register tree's mean and tx_fclk would have reached its pin at about
+       445 ps against 420 (run ``g1250-layout1``).
+     - high
+     - The grade's tree builder does not weigh the tx pins' hold, which the
+       delay cells of the repair stage and the ECO set. The tx branch then
+       took two added stages and tx_fclk reaches its pins at about 400 ps.
+     - the flow's tx_fclk target and ``make check_clock_insertion`` on the
+       grade
+   * - G2
+     - Timing-driven placement at 800 ps left 14% more wire than the
+       derivative's, and the array's east side came to 114% of what detailed
+       routing can fill. Global routing overflowed by one track on M2 or M4,
+       whichever kept back less (runs ``g1250-layout1`` and
+       ``g1250-layout2``).
+     - medium
+     - The grade places at a density of 0.60 with routability weighed, and
+       M2 and M4 keep back less than the derivative's. Global routing then
+       ends with no edge over its adjusted capacity (run ``g1250-place``).
+     - the global routing stage, which stops on any such edge
+   * - G3
+     - With a delay cell between the inverter and the port buffer, the
+       held tx path no longer reached back to the beat flop's output, which
+       also feeds the next scan flop. Hold repair of that scan hop put a
+       buffer on the shared net, and tx0_data[5] lost 11 ps of its setup
+       side at SS (run ``g1250-place``).
+     - medium
+     - The beat flop's scan load moves behind a buffer of its own, and the
+       whole tx path, delay cells included, is held through the repairs
+       and the ECO.
+     - ``make check_tx_timing`` on the grade (each lane's worst pin)
+   * - G4
+     - The locked bench does not pass at 800 ps. ``errors`` ends at its
+       200 us watchdog: the bench waits for a reg_clk falling edge 0.1 to
+       0.6 core cycles after a core_clk rise and assumes a reg_clk of 4.5
+       core cycles, but at 800 ps its 4 ns reg_clk is exactly 5 cycles and
+       the edge never moves. ``tagwrap`` reports two rounds closed before
+       any rule allows: the reference model drops a pending jump with its
+       records when the pins show a step of one; the same errors come at
+       888.9 ps with other seeds (run ``g1250-bench``).
+     - medium
+     - Limits of the locked bench, not of the design: both runs stay listed
+       in the bench's pending list with their causes, and the bench is not
+       edited.
+     - open; sign-off's bench check of the grade lists both runs
