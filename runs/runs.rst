@@ -401,3 +401,66 @@ unless noted. Records give the cause and fix of each.
      - 0
      - 9,539 and 11,490 (cells)
      - release 2.0
+   * - g1250-synth
+     - synthesis of the speed grade at 800 ps
+     - -143.7 without wires or repair; -4.1 on the core by synthesis's layout estimate
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 9,285.0 (cells, LEF)
+     - speed grade: closure
+   * - g1250-layout1
+     - global routing of the grade on the derivative's settings, capture clock 160 ps
+     - +38.1 at placement
+     - 0
+     - -40.5 (tx pins, placement)
+     - 2 edges
+     - n/a
+     - 14,747 (cells and SRAMs)
+     - speed grade: closure (G1, G2)
+   * - g1250-layout2
+     - global routing with tx delay cells, the tree not weighing tx hold, M2 and M4 keeping back less
+     - +4.4 at global routing
+     - 0
+     - +3.7
+     - 1 edge
+     - n/a
+     - 14,930 (cells and SRAMs)
+     - speed grade: closure (G2)
+   * - g1250-place
+     - GDS at a placement density of 0.60 with routability; 0.58 stopped at the scan-select check
+     - +1.2 (flow, tx0_data[5])
+     - 0
+     - +1.8 (SS), +13.9 (FF)
+     - 0
+     - 0
+     - 74,000 (cells)
+     - speed grade: closure (G3)
+   * - g1250-layout
+     - GDS with the beat flops' scan loads split off and the tx paths held, BUFx2 delay cells; sign-off's slack (42 items), electrical, corners, equiv, rtl, lvs and crossings passed before the run was stopped
+     - +18.2 (flow, tx1_frame)
+     - 0
+     - +1.4 (SS), +14.0 (FF)
+     - 0
+     - 0
+     - 74,000 (cells)
+     - speed grade: closure
+   * - g1250-delay
+     - GDS with HB1xp67 delay cells; sign-off's lvs, equiv and crossings passed, its rtl check and then the run were ended by the machine running out of memory
+     - +10.3 (flow, a tx pin)
+     - 0
+     - +7.8 (SS), +13.9 (FF), +8.4 (shift FF)
+     - 0
+     - 0
+     - 74,045 (cells)
+     - speed grade: closure
+   * - g1250-bench
+     - the locked bench at 800 ps through sign-off: 22 of 24 runs pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - speed grade: closure (G4)
