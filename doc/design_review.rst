@@ -30,8 +30,9 @@ grade at 1.25 GHz from release 2.0's documents, RTL, constraints, bench and
 run records. The single-cycle core budgets at 800 ps, the rx window's
 dependence on the window alone, the port-register spreads and the spare scan
 positions were worked and hold. The review found DR16 to DR20. Working the
-grade's first layouts through the plan found G1 to G3, and running the locked
-bench at 800 ps found G4.
+grade's first layouts through the plan found G1 to G3, running the locked
+bench at 800 ps found G4, and reading the grade's views against flat
+timing found G5.
 
 .. list-table::
    :header-rows: 1
@@ -638,3 +639,14 @@ bench at 800 ps found G4.
        in the bench's pending list with their causes, and the bench is not
        edited.
      - open; sign-off's bench check of the grade lists both runs
+   * - G5
+     - The grade's Liberty abstracts get no common-path credit on the tx
+       pins and read them 28.7 ps pessimistic at SS. With the window centred
+       at about 20 ps a side, a top that times the grade by its abstract at
+       SS reads the tx pins at -4.8 to -9.9 ps, where flat timing gives
+       +18.8 to +23.9 ps (run ``release-2.1``).
+     - medium
+     - Not mended in the views: the integration notes tell the top to time
+       the grade's tx pins flat or take the link report's figures.
+     - open; the views' comparison with flat timing, integration notes,
+       Speed grade at 1.25 GHz
