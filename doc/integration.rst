@@ -13,7 +13,10 @@ The block is signed off. Release 2.0 (run ``release-2.0``) rebuilt release
 routed database, and built the derivative at 1,024 stabilizers, and the three
 sign-offs ended SIGNOFF PASS. Release 1.2's layouts are byte-identical to
 those of run ``release-1.2``. Release 1.1 (run ``release-1.1``, commit
-b5bd2cb) is the layout that the ECO starts from.
+b5bd2cb) is the layout that the ECO starts from. Release 2.1 (run
+``release-2.1``) rebuilt the same three layouts byte for byte and adds the
+derivative's speed grade at 1.25 GHz, which is not signed off (section
+Speed grade at 1.25 GHz).
 
 The function and the rules at the pins are given in the Corona-SAG block plan
 and the Corona-SAG interface specification. Each figure below names the run
@@ -217,6 +220,131 @@ resistance, and the flow 412.0 ps.
 
 The rest of these notes describe ``corona_sag``. They hold for the
 derivative with its own figures above, and its run record gives the rest.
+
+Speed grade at 1.25 GHz
+-----------------------
+
+``corona_sag_1024_1250`` is the derivative closed at a 1.25 GHz core_clk
+(Corona-SAG block plan, Speed grade at 1.25 GHz). It serves a faster readout
+chip that samples at 5.0 GS/s and divides that by 4 into core_clk, and it
+takes the derivative's place on the chip: the same die, pins, pin order,
+sides, layers and power mesh. Its function, register map, reset values and
+cycle counts are the derivative's, and its ID register reads the
+derivative's 0xC05A0400. Release 2.1 holds it beside release 1.2 and the
+derivative (run ``release-2.1``, ``runs/release_2_1.rst``). It is not
+signed off: two runs of the locked testbench fail at 800 ps for limits of
+the bench (design review G4), and with them the coverage, mutant and
+gate-level checks that repeat those runs. Every other check passed; see the
+README for the open items.
+
+What differs at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - corona_sag_1024
+     - corona_sag_1024_1250
+   * - core_clk period
+     - 888.9 ps
+     - 800.0 ps
+   * - rxI_fclk and txJ_fclk period
+     - 1,777.8 ps
+     - 1,600.0 ps
+   * - Inbound window before and after each rx_fclk edge at the pins
+     - 200 ps (input delay 200 to 689 ps)
+     - 180 ps (input delay 180 to 620 ps)
+   * - Outbound window before and after each tx_fclk edge at the pins
+     - 330 ps
+     - 330 ps
+   * - scan_in and scan_out in the functional mode, from core_clk
+     - 444 ps
+     - 400 ps
+   * - Asynchronous inputs and crossings, bound
+     - 888.9 ps
+     - 800 ps
+   * - Reset minimum lengths
+     - 100, 20 and 60 ns
+     - 100, 20 and 60 ns
+
+The constraints of both modes are the project's one set with core_clk's
+period as a variable; the grade's hand-off SDC writes it as 800. reg_clk
+and the shift clock keep 20 and 10 ns.
+
+Views
+~~~~~
+
+The grade's views carry the cell name ``corona_sag_1024_1250`` everywhere
+(module, MACRO, Liberty cell and libraries, GDS top cell and file names), so
+that a design can hold the derivative and the grade side by side.
+``make grade_views`` (and ``make signoff``) writes them into
+``build/corona_sag_1024_1250/layout/views/`` from the grade's final layout,
+with the same files and checks as the derivative's (Derivative views):
+``corona_sag_1024_1250.gds``, ``.lef``, ``.v``, ``.supply.v``, the SPEF,
+SDC and Liberty files of each corner, and
+``corona_sag_1024_1250.link_report.txt``. ``make grade_compare_lef`` holds
+its abstract LEF against the derivative's: class, size, symmetry, origin and
+each of the 301 pins with its direction, use and shapes, the 39 supply
+stripes included, must be equal. In run ``release-2.1`` they were equal. The views' own checks passed as
+for the derivative: the LEF against the final DEF (301 pins), the written
+constraints against the project's slack at every port, and each Liberty
+abstract nowhere more than 2 ps optimistic against flat timing. The
+abstracts read the tx pins pessimistic by 28.7 ps at SS, 16.9 to 17.1 ps at
+FF and 21.4 ps at TT, because they get no common-path credit. At the grade's
+window, centred to within a few ps, that is more than the margin: at SS the
+abstract gives the tx pins -4.8 to -9.9 ps of setup and hold where flat
+timing gives +18.8 to +23.9 ps. A top must time the tx pins of the grade
+flat, or take the link report's figures for them.
+
+Power, drop and the chip grid's share
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - corona_sag_1024_1250, run ``release-2.1``
+   * - Power on the testbench workload, TT
+     - 59.5 mW (clock network 6.0, registers 3.9, logic 2.7, SRAMs 46.9)
+   * - Static drop, VDD
+     - 1.781% (12.5 mV), worst at the map SRAM of lane 0
+   * - Static drop, VSS
+     - 1.623% (11.4 mV), worst at the map SRAM of lane 0
+   * - core_clk insertion and skew, SS / FF
+     - 311.8 / 190.9 ps, skew 55.5 / 33.1 ps
+   * - rx_fclk insertion, SS / FF
+     - at most 190.8 / 106.3 ps, capture flops at most 147.0 / 75.7 ps
+   * - tx_fclk at its pin, SS / FF
+     - 401.7 / 223.4 ps
+   * - rx data-minus-clock spread, SS / FF
+     - at most 12.7 / 4.5 ps (rx1)
+   * - rx pin window slack at SS, setup and hold
+     - at least 185.5 ps (rx7) and 23.4 ps (rx6)
+   * - tx data and frame valid before and after a tx_fclk edge, SS
+     - 353.6 and 348.9 ps (tx0), 351.1 and 354.0 ps (tx1)
+   * - tx data and frame valid before and after a tx_fclk edge, FF
+     - 355.9 and 379.4 ps (tx0), 354.7 and 381.8 ps (tx1)
+
+The drop analysis takes the SRAMs at the grade's clock, 3.333 mW for each
+256x128 and 0.667 mW for each 64x28. Power rises with the clock from the derivative's 52.8 mW, and the block's own drop from 1.607% to 1.781% on VDD and from 1.466% to 1.623% on VSS. The chip grid may therefore
+drop at most 1.21% on VDD and 1.37% on VSS at a grade's place,
+rounded down, against 1.39% and 1.53% at the derivative's: a place that
+holds the derivative takes the grade only where its grid meets these
+figures (design review DR18).
+
+Clocks
+~~~~~~
+
+The clock structure is the derivative's, with two differences that the
+faster clock asked for. The tx data and frame paths each carry a delay cell
+ahead of their port buffer, which moves the data about 30 ps later at SS
+against tx_fclk, so that the tx_fclk edges fall near the middle of the
+decoder's window at 800 ps (design review DR16). The tree builder does not
+weigh the tx pins' hold, which it had mended by delaying the whole tx branch
+(design review G1); tx_fclk reaches its pins about 10 ps earlier than in
+the derivative. The capture flops of each lane are held to 160 ps at SS
+(design review DR17).
 
 Outline and pins
 ----------------
