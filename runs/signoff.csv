@@ -39,6 +39,26 @@ corona_sag_1024,setup_slack_ns,0.078917
 corona_sag_1024,synth_cells,63145
 corona_sag_1024,timed_endpoints,53178
 corona_sag_1024,wire_length_um,684870
+corona_sag_1024_1250,bench_latency_cycles,12
+corona_sag_1024_1250,bench_lost_records,0
+corona_sag_1024_1250,bench_round_in_cycles,128
+corona_sag_1024_1250,bench_round_out_cycles,67
+corona_sag_1024_1250,bench_stabilizers,1024
+corona_sag_1024_1250,cell_area_um2,11593.9
+corona_sag_1024_1250,core_area_um2,27947.9
+corona_sag_1024_1250,die_area_um2,28695.3
+corona_sag_1024_1250,excepted_endpoints,26534
+corona_sag_1024_1250,exceptions,21
+corona_sag_1024_1250,hold_slack_ns,0.008447
+corona_sag_1024_1250,max_delays_ns,1.95
+corona_sag_1024_1250,period_ns,0.8
+corona_sag_1024_1250,power_mw,59.4906
+corona_sag_1024_1250,round_in_excess_cycles,0
+corona_sag_1024_1250,round_out_excess_cycles,3
+corona_sag_1024_1250,setup_slack_ns,0.021147
+corona_sag_1024_1250,synth_cells,61850
+corona_sag_1024_1250,timed_endpoints,53854
+corona_sag_1024_1250,wire_length_um,742383
 corona_sag_eco,bench_latency_cycles,12
 corona_sag_eco,bench_lost_records,0
 corona_sag_eco,bench_round_in_cycles,96
