@@ -464,3 +464,12 @@ unless noted. Records give the cause and fix of each.
      - n/a
      - n/a
      - speed grade: closure (G4)
+   * - release-2.1
+     - make signoff SIGNOFF_PARTS=2 from a clean checkout of 454218c: SIGNOFF PASS on corona_sag (28) and corona_sag_eco (29), FAIL on corona_sag_1024 (rtl time-out under memory pressure) and corona_sag_1024_1250 (gatesim time-out; bench, coverage, mutants open); --release PASS on corona_sag (29) and corona_sag_1024 (29), the ECO's not ended when recorded; every own check, view, proof and equivalence that had ended passed; the ECO's views and two sequential equivalence checks had not ended when recorded
+     - +57.6 (768), +107.1 (1,024), +78.9 register and +21.1 tx output (grade)
+     - 0
+     - +6.8 (768, shift FF), +12.2 (1,024, FF), +8.4 (grade, shift FF)
+     - 0
+     - 0
+     - 9,539, 11,490 and 11,594 (cells)
+     - release 2.1
