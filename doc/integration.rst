@@ -719,11 +719,12 @@ round count that the Corona-SAG block plan gives in section Resets in
 operation. A lane whose rx_fclk is stopped stays empty after either reset,
 and its FIFO passes only words written after the reset.
 
-At the tx pins, data and frame are low during core_rst_n and until a round is
-sent, and txJ_fclk is low during the reset and toggles from 1.5 core_clk
-cycles after the core reset synchronizer releases. reg_ack and reg_rdata are
-low during reg_rst_n. What each reset does alone is described in the
-Corona-SAG block plan, section Resets.
+At the tx pins, txJ_data and txJ_frame are 0 from the second core_clk rising
+edge after core_rst_n falls until a round is sent. txJ_fclk is low from the
+falling edge after the first rising edge after core_rst_n falls, and toggles
+from the falling edge after the third rising edge after core_rst_n rises.
+reg_ack and reg_rdata are low during reg_rst_n. What each reset does alone is
+described in the Corona-SAG block plan, section Resets.
 
 Scan
 ----
@@ -1336,7 +1337,10 @@ round for 16 round times (16 x N/8 = 1,536 core cycles at N = 768) or more
 while records keep arriving. Beyond that the block cannot tell a round from
 the one 32 later. Records 17 to 31 rounds ahead are dropped as strays, and
 records of round T+34 would be taken as T+2 once T has left and sent under a
-round count 32 lower.
+round count 32 lower. Once xoff falls after holding a round for longer than
+S + X allows (and for less than 16 round times), rounds may be short or lost
+while the block catches up, and every round that starts at the pins three
+round times after xoff falls, or later, is full.
 
 These bounds hold for rounds that close by count or by lane order. A short
 round that closes by SKEW_TIMEOUT loses the records of its latest lane that

@@ -358,12 +358,14 @@ A round is sent as three header flits and N/16 payload flits in consecutive
 beats unless xoff pauses it; a pause falls between two flits and drives frame
 low. The flit formats are in the block plan, under Event packer.
 
-Latency: a round that closes by count sends its first flit at most 16 core
-cycles after its last record's edge at the rx pins, with xoff low.
+Latency: a round that its last record completes sends its first flit at most
+16 core cycles after that record's edge at the rx pins, with xoff low and that
+lane's rx_fclk running.
 
-xoff: no flit starts from the fourth core_clk cycle after xoff rises at the pin
-until xoff falls. Sending resumes at most four core_clk cycles after xoff
-falls.
+xoff: counting core_clk rising edges from the first after the change at the
+pin, a flit may still start at edges 1 to 3 after xoff rises, none starts from
+edge 4 until xoff falls, and a waiting flit starts by edge 4 after it falls. A
+change inside the synchronizer's setup window can take one edge more.
 
 Registers
 ---------
@@ -523,7 +525,8 @@ Where requests meet
        at the port except through the reset state.
    * - An access during reg_rst_n
      - The access is abandoned and reg_ack falls. A write that reached the
-       core side before the reset may take effect; the order is free.
+       core side before the reset may take effect, and if it does, it does so
+       before any later access.
    * - An access during rx_rst_n
      - Not affected.
    * - A record while its lane FIFO is in reset
@@ -536,12 +539,14 @@ Reset values at the pins
    :header-rows: 1
 
    * - Ports
-     - During core_rst_n and after release until a round is sent
+     - Value
    * - txJ_data, txJ_frame
-     - 0
+     - 0 from the second core_clk rising edge after core_rst_n falls until a
+       round is sent
    * - txJ_fclk
-     - 0 during reset, toggling from 1.5 core_clk cycles after the core
-       reset synchronizer releases
+     - Low from the falling edge after the first rising edge after core_rst_n
+       falls; toggling from the falling edge after the third rising edge after
+       core_rst_n rises
    * - reg_ack, reg_rdata
      - 0 during reg_rst_n
    * - scan_out

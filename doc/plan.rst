@@ -150,10 +150,9 @@ takes 2 cycles. Each length is rounded up to leave one slow cycle of margin.
 
 What each reset does alone:
 
-- core_rst_n alone stops the packer at once. The tx lanes drive frame and data
-  low and hold tx_fclk low from the third core_clk cycle after assertion
-  until release. The round window returns to T = 0 with both slots empty,
-  the slot entries of the stabilizer array clear, the
+- core_rst_n alone stops the packer at once, and the tx pins go low and
+  restart as given under Outbound lanes. The round window returns to T = 0
+  with both slots empty, the slot entries of the stabilizer array clear, the
   counters and the previous-outcome register clear, and CONTROL and TIMERS
   take their reset values. Both sides of every lane FIFO reset, so records
   arriving during the reset are lost. The register port does not acknowledge
@@ -166,8 +165,9 @@ What each reset does alone:
   rounds that receive no record are skipped. The rounds that it costs are
   given under Resets in operation.
 - reg_rst_n alone resets the reg_clk side of the register port. reg_ack falls
-  within 2 reg_clk cycles. A write whose request had already reached the core
-  side may take effect. The core keeps running.
+  within 2 reg_clk cycles. A write that reached the core side before the
+  reset may take effect, and if it does, it does so before any later access.
+  The core keeps running.
 
 Each lane FIFO is reset as a unit by either core_rst_n or rx_rst_n, as
 described under Lane FIFO.
@@ -250,13 +250,14 @@ The FIFO is reset as a unit by either reset:
   side holds its pointer at zero and writes nothing while the read side's
   ready flag, synchronized into the rx domain, is low.
 
-A lane whose rx_fclk has stopped therefore stays empty after either reset,
-and no stale word is read. After release both pointers start at zero, the
-write side starts with the first word demuxed after it has seen the read
-side's flag, and the read side reads only words written after the reset. The
-read side presents records about 7 rx_fclk cycles after release and the
-write side writes about 11 cycles after release. A falling beat still waiting
-in the read register when the read side enters reset is dropped.
+A lane whose rx_fclk has stopped therefore stays empty after either reset, and
+no stale word is read. After release both pointers start at zero, the write
+side starts with the first word demuxed after it has seen the read side's
+flag, and the read side reads only words written after the reset. A lane then
+keeps the records from the one captured at the 10th rising edge of its rx_fclk
+on (the 11th where the release meets the synchronizer's sampling edge). A
+falling beat still waiting in the read register when the read side enters
+reset is dropped.
 
 Map lookup and the window check
 -------------------------------
@@ -408,21 +409,22 @@ without a jump, is treated as if records of T+1 had been lost. After a jump
 at a departure they count as lost only through a held read side, because the
 dropped records then belong to the new T or to a round that was skipped.
 
-The decisions are timed from the window check of the record that causes
-them, cycle 0. Its count reaches the slot counters, the started flag and the
-lane's record of T+1 in cycle 1 and is seen by the decisions in cycle 2. A
-believed far tag is seen in cycle 2 after the window check of the fourth
-record of the run. A close by count is decided in cycle 2 and seen by the
-packer in cycle 3. A close by timer or by lane order is decided in cycle 2,
-or in the cycle in which the age reaches the timer's value, or in the first
-cycle in which every read side is held. The slot accepts the records checked
-in the decision cycle and none after it, takes the mask two cycles later once
-those records have been counted, and the packer sees the close three cycles
-after the decision. The packer therefore sees it TIMEOUT + 5 cycles after the
-window check of T's first record, SKEW_TIMEOUT + 5 after T+1's first record,
-or 5 cycles after the window check of the first record of T+1 on the last
-running lane to move on. A skip decided in the same cycle goes first, then a
-close by count, then the other closes.
+The decisions are timed from the window check of the record that causes them,
+cycle 0. Its count reaches the slot counters, the started flag and the lane's
+record of T+1 in cycle 1 and is seen by the decisions in cycle 2. A believed
+far tag is seen in cycle 2 after the window check of the fourth record of the
+run. A slot that it starts times its age as if that fourth record were its
+first counted record. A close by count is decided in cycle 2 and seen by the
+packer in cycle 3. A close by timer or by lane order is decided in cycle 2, or
+in the cycle in which the age reaches the timer's value, or in the first cycle
+in which every read side is held. The slot accepts the records checked in the
+decision cycle and none after it, takes the mask two cycles later once those
+records have been counted, and the packer sees the close three cycles after
+the decision. The packer therefore sees it TIMEOUT + 5 cycles after the window
+check of T's first record, SKEW_TIMEOUT + 5 after T+1's first record, or 5
+cycles after the window check of the first record of T+1 on the last running
+lane to move on. A skip decided in the same cycle goes first, then a close by
+count, then the other closes.
 
 A lane sends every record of a round before any record of the next, so a
 lane that has counted a record of T+1 has no more records of T, and a lane
@@ -470,7 +472,10 @@ window check in that cycle is discarded, neither counted nor written nor
 counted as a drop, so no record of T+1 can reach a slot that the jump gives to
 a later round. The jump waits for an empty T+1 slot, so a slot holding data is
 never sent under another round's number: when T+1 holds records it is closed
-and sent as usual, and the jump is considered again when it has left.
+and sent as usual, and the jump is considered again when it has left. When
+the readout chip skips up to 15 rounds, the first round after the gap is
+short and, with S + X within the bound for a close by lane order (Bounds),
+every later round is full.
 
 An open round T whose slot has counted no record leaves without being sent as
 soon as a newest tag is held or the slot of T+1 has counted a record. This is
@@ -499,12 +504,13 @@ Lane enable and disable
 
 Lane enables are CONTROL bits. A disable applies from the window check of the
 cycle after the write, in both slots, so a disabled lane's feedlines drop out
-of the completion test and are flagged in the mask. An enable applies from the
-next round accepted into an empty slot, through the slot's lane enable copy
-described under Round window. So at reset,
-with every lane disabled, the first round takes the lanes enabled when its
-first record arrives. A lane's map SRAM can be read and
-written through the register port only while the lane is disabled.
+of the completion test and are flagged in the mask. A change of Z_ENABLE or
+X_ENABLE applies from the window check of the cycle of the write, because the
+type is read with the map entry. An enable applies from the next round
+accepted into an empty slot, through the slot's lane enable copy described
+under Round window. So at reset, with every lane disabled, the first round
+takes the lanes enabled when its first record arrives. A lane's map SRAM can
+be read and written through the register port only while the lane is disabled.
 
 Bounds
 ~~~~~~
@@ -530,6 +536,11 @@ lane order only after records were lost (a reset, a lane FIFO restart, a
 skipped round or OVERRUN drops), and with a skew from N/16 - 9 to N/16 - 7
 such a close can cost the earliest lane the first record or two of the round
 two ahead.
+
+Once xoff falls after holding a round for longer than S + X allows (and for
+less than the 16 round times below), rounds may be short or lost while the
+block catches up, and every round that starts at the pins three round times
+after xoff falls, or later, is full.
 
 Tags repeat every 32 rounds, so xoff must not hold a round for 16 round times
 (16 x N/8 cycles) or more while records keep arriving. Beyond that the block
@@ -570,14 +581,14 @@ the gap.
 reg_rst_n costs no round. The core and the lanes keep running, and every
 round leaves as it would have without the reset.
 
-rx_rst_n drops every record that reaches the pins from its assertion until
-the lane FIFOs write again, about 11 rx_fclk cycles (22 core cycles) after
-release. Records that reached the pins up to 8 core cycles before assertion
-are still in capture or in a lane FIFO and are dropped as well. The restart
-round is the latest round that any enabled lane has at its pins 6 core cycles
-after its FIFO writes again. The margin of 6 cycles covers the records that a
-skip or a jump needs before it applies, so a round that ends within them
-makes the next round the restart round.
+rx_rst_n drops every record that reaches the pins from its assertion until the
+10th rising edge of the lane's rx_fclk after release, when its FIFO writes
+again (18 to 20 core cycles). Records that reached the pins up to 8 core
+cycles before assertion are still in capture or in a lane FIFO and are dropped
+as well. The restart round is the latest round that any enabled lane has at
+its pins 6 core cycles after its FIFO writes again. The margin of 6 cycles
+covers the records that a skip or a jump needs before it applies, so a round
+that ends within them makes the next round the restart round.
 
 .. list-table::
    :header-rows: 1
@@ -649,14 +660,15 @@ write replaces an earlier one. Both happen only with a map that sends two
 tones to one stabilizer; the OR is never empty (01 with 10 gives 11, outcome
 1).
 
-The packer reads one row of 32 stabilizers of a slot every two cycles and
-clears what it has read. It reads a row ahead of the flits that carry it, the
-first during header flit 0, and keeps the upper half of the row until its
-flit is sent, so an xoff pause between the two halves is safe. A write and a
-read-and-clear of the same row and slot in one cycle cannot happen, because
-the window accepts no record of a round that is being sent; if it did, the
-write would win. For each stabilizer of the row it receives the event
-bit and the leakage flag:
+The packer reads one row of 32 stabilizers of a slot at a time, ahead of the
+flits that carry it, and clears what it has read. It reads row 0 during header
+flit 0 and row r during payload flit 2r - 2, so the round leaves during
+payload flit N/16 - 4, and a pause holds the reads with the flits. It keeps
+the upper half of a row until its flit is sent, so an xoff pause between the
+two halves is safe. A write and a read-and-clear of the same row and slot in
+one cycle cannot happen, because the window accepts no record of a round that
+is being sent; if it did, the write would win. For each stabilizer of the row
+it receives the event bit and the leakage flag:
 
 .. list-table::
    :header-rows: 1
@@ -719,8 +731,11 @@ equal the round's tag. Flit bits [15:0] go to tx0 and [31:16] to tx1.
 
 xoff is synchronized by two core_clk flops. While the synchronized value is
 high the packer starts no flit, so it stops at a flit boundary. A flit is
-never split, and no flit is sent from the fourth core_clk cycle after xoff
-rises at the pin until it falls.
+never split. Counting core_clk rising edges from the first after the change
+at the pin, a flit may still start at edges 1 to 3 after xoff rises, none
+starts from edge 4 until xoff falls, and a waiting flit starts by edge 4
+after it falls. A change inside the synchronizer's setup window can take one
+edge more.
 
 History
 -------
@@ -739,10 +754,12 @@ edge of core_clk, and a divider flop that toggles on the falling edge and
 drives txJ_fclk. A beat lasts one core cycle and carries the lane's half of
 one flit, with frame high. A beat with no flit has frame and data low. The
 beat flops follow the packer's flit valid, which is cleared in reset, so
-frame and data are low from the second rising edge after core reset is
-asserted. The divider's reset passes through one rising-edge flop, so tx_fclk
-is low from the first falling edge after that flop and starts toggling 1.5
-cycles after the synchronized release, on the same edge in both lanes.
+txJ_data and txJ_frame are 0 from the second core_clk rising edge after
+core_rst_n falls until a round is sent. The divider's reset comes from the
+two-stage core reset synchronizer through one rising-edge flop, so txJ_fclk
+is low from the falling edge after the first rising edge after core_rst_n
+falls, and toggles from the falling edge after the third rising edge after
+core_rst_n rises, on the same edge in both lanes.
 
 Register port
 -------------
@@ -766,8 +783,9 @@ either way. Registers and access rules are in the interface specification.
 Latency
 -------
 
-The worst-case latency of a round's last record, in core cycles from its edge
-at the rx pins to the round's first flit at the tx pins, is planned as
+The worst-case latency of a round that its last record completes, in core
+cycles from that record's edge at the rx pins to the round's first flit at the
+tx pins, with xoff low and that lane's rx_fclk running, is planned as
 follows. The requirement is 16.
 
 .. list-table::
