@@ -25,9 +25,9 @@ Once the chains were stitched, the timer applied the SI setup and hold checks
 of the scan flops in functional mode whatever scan_en held. One hop from the
 register port (reg_clk) into lane 2's FIFO (rx2_fclk) missed by 151 ps. The
 functional mode now also reads a scan-hop constraint file after stitching. It
-bounds every SI path by one core_clk period and drops its hold check. The
-equivalence proof of the placed netlist against the RTL with scan_en held at 0
-shows that no SI value reaches a register or an output in that mode.
+bounds every SI path by one core_clk period and drops its hold check. With
+scan_en at 0 by case analysis every scan flop takes D, so no SI value reaches a
+register or an output in that mode.
 
 ::
 

@@ -158,4 +158,4 @@ reason = "test_mode is set before a test starts and held for its whole length, a
 scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "rx_rst_n", "reg_rst_n"]
-reason = "in shift mode the synchronizer flops are scan chain members, whose first stages take SI from the previous flop of the chain, and the resets are held inactive while a chain shifts"
+reason = "no chain flop has an asynchronous reset, scan_en at 1 bypasses every synchronous reset, and every clock gate is open on scan_en, so a reset during shift moves only the reset synchronizers, which are in no chain"
