@@ -473,3 +473,12 @@ unless noted. Records give the cause and fix of each.
      - 0
      - 9,539, 11,490 and 11,594 (cells)
      - release 2.1
+   * - ci-2fd8a6e
+     - .ci/run on a clean clone of 2fd8a6e with an empty HOME and nothing else running: 22 of 22 steps passed in 1,031 s, the sign-off steps 784 s (release 1.1), 895 s (release 1.2), 1,031 s (derivative) and 210 s (speed grade), the flows through placement 751 s (release 1.1), 1,005 s (derivative) and 926 s (speed grade)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - CI time on an idle machine (design review DR12); README, CI
